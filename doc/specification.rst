@@ -1,0 +1,668 @@
+=================
+dgr specification
+=================
+
+The dgr block is the duplicate and ghost resolver of the track-finding
+processor. After each layer update of the Kalman filter the update engines
+deliver track candidates on four input lanes. The block compares each
+candidate with the recent candidates held in a window of flops, prunes the
+loser of each duplicate pair and any candidate above its layer's
+chi-square cut, and sends the survivors on four survivor lanes to the next
+layer's engines. Full records wait in a store of four banks, each made of two
+fakeram_256x128 macros. A serial register ring on its own clock holds the
+settings and the counters.
+
+The block is one flat level, with top module ``dgr``, on ASAP7 at 800 MHz. It
+holds about 50,000 standard cells and eight SRAM macros. The ports, the ring
+registers and the handshakes are given in the dgr interface document, which is
+the reference for verification.
+
+Sizes
+=====
+
+The sizes are parameters of ``dgr_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - LANES
+     - 4
+     - input lanes and survivor lanes
+   * - BANKS
+     - 4
+     - store banks and window columns
+   * - WINDOW (W)
+     - 16
+     - window entries, set from the first synthesis to 8, 12, 16, 20 or 24
+   * - DEPTH
+     - W/4
+     - entries per window column
+   * - ROWS
+     - 256
+     - rows per bank, 1,024 records in the store
+   * - RECORD_BITS
+     - 256
+     - record width on the lanes and in an SRAM word
+   * - QUEUE_DEPTH
+     - 8
+     - rows in the free queue of a bank
+
+Record
+======
+
+All lanes carry the same 256-bit record, and survivors leave unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 71:0
+     - helix parameters h0 to h3, 18 bits each, h0 in 17:0
+   * - 191:72
+     - covariance terms c0 to c9, 12 bits each, c0 in 83:72
+   * - 207:192
+     - chi-square, unsigned 12.4
+   * - 249:208
+     - stub IDs s0 to s5, 7 bits each, stub l in bits 208+7l+6 to 208+7l
+   * - 255:250
+     - layer mask, record bit 250+l set when layer l has a stub
+
+The block derives these values from the descriptor.
+
+* n is the number of set mask bits.
+* The degree-of-freedom count is ``dof = max(2n - 4, 0)``, so it is 0, 2, 4,
+  6 or 8.
+* The layer of a candidate is its highest set mask bit, or 0 when the mask is
+  empty.
+* The slot tag is the store address ``{bank[1:0], row[7:0]}``. Every accepted
+  record takes a slot, cut records too, and no two live candidates share one.
+* Three times the chi-square (18 bits) is computed once per candidate and kept
+  in its window entry.
+
+Beats and groups
+================
+
+The block works in beats of two clk cycles. The edges of clk alternate
+between accept edges (E) and other edges (O). Beat t has the accept edge E(t)
+followed by O(t), and E(t+1) is two cycles after E(t). A record is accepted
+only at an E edge, and the records accepted at E(t) form group t, with at most
+one record per lane. Because the prune loop takes the two cycles of a beat,
+group t+1 is compared with the window as group t left it.
+
+Prune rules
+===========
+
+A pair of candidates x and y is a duplicate when the number of layers l with
+both mask bits set and equal stub IDs (``mask_x[l] & mask_y[l] & (s_x[l] ==
+s_y[l])``) is at least share_min. Of each duplicate pair one
+candidate loses, as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - dof of x and y
+     - x loses to y when
+   * - both above 0
+     - ``chi_x * dof_y > chi_y * dof_x``, or the products are equal and
+       x has the higher slot tag
+   * - x is 0, y above 0
+     - always
+   * - x above 0, y is 0
+     - never (y loses)
+   * - both 0
+     - x has the higher slot tag
+
+The products are exact and 20 bits wide. Since dof is 0, 2, 4, 6 or 8, each
+product is a one-hot select among 0, 2chi, 4chi, 6chi and 8chi, where 6chi is
+twice the stored 3chi. A candidate with dof 0 loses to any candidate with dof
+above 0 whatever its chi-square, because a chi-square of 0 over 0 degrees of
+freedom would otherwise tie with all candidates and could prune a whole
+duplicate set. Ties of equal products go to the lower slot tag, which survives.
+
+An arrival whose chi-square is above the cut of its layer (``chi >
+cut[layer]``) is pruned by the cut. It takes no part in any pair, but it has
+taken a bank and a slot like any other accepted record. A cut of 0xFFFF
+disables the cut.
+
+The pairs of a beat are these.
+
+* Each arrival not pruned by the cut is paired with each live window entry,
+  which gives 4 x W pairs.
+* Each such arrival is paired with the other such arrivals of its group,
+  which gives up to 6 pairs.
+* Window entries are not paired with each other.
+
+All pairs of a beat are decided at once. A candidate is pruned when it loses
+any pair, even a pair with a candidate that is itself pruned in the same beat.
+The arrivals are indexed by bank, so arrival b is the record of the group that
+went to bank b.
+
+Window
+======
+
+The window has four columns, one per bank, of DEPTH entries each. A column is
+kept compact and in age order. An entry holds a valid bit, the six stub IDs,
+the mask, the chi-square, 3chi, the dof code and the row of a live candidate.
+Its bank is the column.
+
+At the update of a beat, each column b is changed in this order.
+
+1. Entries pruned in the beat are removed, and the rest close up in age order.
+2. The joiner is arrival b when it exists and was not pruned.
+3. When the live entries left plus the joiner exceed DEPTH, the oldest live
+   entry is evicted. A pruned entry is never evicted.
+4. The joiner is appended as the youngest entry.
+
+A column therefore takes at most one entry and evicts at most one entry per
+beat. In a drain beat there are no arrivals, and each column that is not
+empty evicts its oldest entry.
+
+Window rule in arrival order
+----------------------------
+
+A candidate is evicted only after DEPTH later survivors have joined its
+column. While no bank is full, the bank pointer sends any four consecutive
+records to four different banks, so the next records in the candidate's bank
+come at least 4, 8, 12 and 16 records after it (at W = 16). Each candidate
+is therefore compared with at least the next W records in arrival order, and
+with more when pruning leaves its column room. With no pruning the window
+holds the W most recent candidates.
+
+While one bank is full, the pointer skips it, so any three consecutive
+records go to three different banks. A bank becomes full only in the beat
+after it took a record, so within one round of the pointer at most one bank
+is skipped. A candidate is then compared with at least the next 3W/4
+records, which is 12 at W = 16.
+
+While two or more banks are full, the block holds all four in_ready low. With
+two banks left, a column would take every second record and the rule would
+fall to W/2 records (8 at W = 16), and with one bank left to W/4. The
+pointer does not move while nothing is accepted, so the rule above resumes as
+soon as at most one bank is full again.
+
+Window depth
+------------
+
+The column window catches fewer duplicates than a global window of the 16
+most recent live candidates only when pruning falls unevenly across the
+banks. A global window was rejected because four of the oldest live entries
+can sit in one bank, and four evictions from one bank in one beat would break
+the output latency. The reference model measures the difference over the
+ghost phase of the sustained workload. There, a global window would catch
+FIGURE_O2 duplicates that the column window misses.
+
+Store
+=====
+
+Bank assignment and admission
+-----------------------------
+
+A bank pointer p (2 bits, reset 0) spreads the records of a group over the
+banks. The banks that are not full, taken in the order p, p+1 and so on
+(modulo 4), are given to the accepted records in lane order, lane 0 first.
+Each bank takes at most one record per group, so two arrivals cannot meet in
+one bank. After a group that is not empty, p is the bank of its last record
+plus 1, modulo 4. After an empty group p is unchanged.
+
+Let k be the number of banks that are full for a beat. With k = 0 all four
+in_ready are raised. With k = 1 three are raised and lane rot is held low,
+where rot (2 bits, reset 0) advances by one after each beat with k = 1, so
+that no lane starves. With k of 2 or more all four are held low. in_ready is
+also held low while the block is in reset and until the settings have been
+copied after a main reset.
+
+Each bank keeps free_count (0 to 256, reset 256). It drops by one at the O
+edge of an allocation and rises by one at an E edge for each row freed there.
+The full flags for beat t+1 are computed between E(t) and O(t) and registered
+with in_ready at O(t). Bank b is full for beat t+1 when its free_count after
+E(t), less one if group t put a record in bank b, is 0.
+
+Slot allocation
+---------------
+
+The next-free register nf of a bank (reset 0) is loaded at each E edge with
+the lowest free row of the free bitmap as it stands after the preceding O
+edge. It therefore already excludes the row allocated at that O edge. At
+O(t) the record of group t in the bank takes row nf, and the row's free bit
+is cleared. A row freed at E edge e enters nf at e+2, so it is allocated no
+earlier than the O edge e+3.
+
+Free and waiting bitmaps
+------------------------
+
+Each bank has a free bitmap (256 bits, reset all 1) and a waiting bitmap
+(256 bits, reset all 0). A row evicted from the window is marked waiting at
+the update. A row pruned from the window or pruned on arrival goes into the
+bank's free queue. A row is never both free and waiting, and an assertion in
+``dgr_bank`` checks this.
+
+Free queue
+----------
+
+The free queue holds rows that are pruned but not yet free. At the update
+edge O(t+1) it takes the pruned rows of the bank in this order: the window
+entries of the column from oldest to youngest, then the arrival. That is up
+to DEPTH+1 rows at one edge. At each E edge the queue pops its head row,
+whose free bit is set at that edge. One row per beat leaves the queue, and
+no row is freed at an O edge.
+
+The queue never holds more than DEPTH+1 rows. Together the column and the
+queue gain at most one row per beat (the new record) and lose one at each
+pop, since a pruned entry only moves from the column to the queue. They can
+gain without losing only in a beat whose pop found the queue empty, when
+they held at most DEPTH rows. Eight rows therefore cover all window depths
+up to 24. An assertion checks that the queue never overflows.
+
+Waiting pick and send
+---------------------
+
+Bank b sends its survivors on survivor lane b. At each E edge the bank may
+pick a waiting row for reading. It takes the lowest waiting row above last,
+or, when there is none, the lowest waiting row. The pick clears the row's
+waiting bit and sets last to the row (reset 255). The pick is allowed when
+the waiting bitmap is not empty and occ + inflight is at most 1, where occ is
+the count of the lane's output buffer after the preceding O edge and inflight
+is 1 when a read was issued at the previous E edge. This keeps the two-entry
+output buffer from overflowing. Since the pick goes round the rows in order,
+each waiting survivor is sent within 256 sends of its bank.
+
+The row read at an O edge is freed at the next E edge, when the output buffer
+captures the read data. A queue pop and a send free can set two free bits at
+the same E edge. They cannot name the same row, because a row in the queue was
+pruned and a row being sent was evicted.
+
+SRAM access
+-----------
+
+Bank b is two fakeram_256x128 macros side by side. Macro 0 holds record bits
+127:0 and macro 1 holds bits 255:128. The SRAM pins are driven straight from
+registers. At O edges these are loaded with the write of the bank's arrival
+(we 1, ce 1 when a record goes to the bank), so the SRAM samples the write at
+the next E edge. At E edges they are loaded with the read of the picked row
+(we 0, ce 1 when a read is issued), so the SRAM samples the read at the next O
+edge. Otherwise ce is 0, so reads and writes do not contend. The store relies
+on a plain write in which the new word replaces the old one. ce is forced to
+0 while scan_en is 1.
+
+Drain
+=====
+
+An idle counter (reset 0) in ``dgr_lane_in`` is updated at each E edge.
+
+* When any in_valid is high, idle is set to 0.
+* Otherwise, when the block offered in that beat (any in_ready high), idle
+  rises by one and saturates at 255.
+* Otherwise idle holds.
+
+Beat t is a drain beat when no in_valid is high at E(t), drain_idle is not 0,
+and idle after E(t) is at least drain_idle. A drain beat has no arrivals, and
+at its update each column that is not empty evicts its oldest entry. The
+drain repeats beat by beat until the window is empty or a record is offered,
+which empties the window at the end of a layer. Beats in which the block
+refuses records do not count, so a stall downstream that fills the store
+never drains the window while a record waits upstream. A drain_idle of 0
+disables the drain.
+
+Pipeline
+========
+
+All groups follow one fixed schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step for group t
+   * - E(t)
+     - The lane registers capture in_data of the accepting lanes.
+   * - O(t)
+     - The pre-stage is registered (dof, layer, cut flag, 3chi, bank and
+       row nf). The row's free bit is cleared. The bank write register is
+       loaded from the write mux at the lane side.
+   * - E(t+1)
+     - The pair results are registered. The SRAM writes the record.
+   * - O(t+1)
+     - The window is updated. Pruned rows are pushed into the free queue and
+       evicted rows are marked waiting.
+   * - E(t+2)
+     - The read address of a picked waiting row is registered and its
+       waiting bit cleared.
+   * - O(t+2)
+     - The SRAM reads the row.
+   * - E(t+3)
+     - The output buffer captures the read data, out_valid rises, and the
+       row is freed.
+   * - O(t+3)
+     - The earliest transfer on the survivor lane.
+
+The compare runs from O(t) to E(t+1). The kill reduction runs from E(t+1) to
+O(t+1), per entry (killed by any arrival) and per arrival (cut, or lost any
+pair), and feeds the window update. From eviction at O(t+1) to the earliest
+transfer at O(t+3) is 4 cycles, one less than the 5-cycle limit. The testbench
+derives the eviction edges from the reference model, since eviction is not
+visible at the ports.
+
+Settings and counters
+=====================
+
+The settings are share_min (default 4), drain_idle (default 32) and the
+chi-square cuts cut0 to cut5 of the six layers (default 0xFFFF). The main
+domain copies them from the ring's shadow only at E edges, so a beat
+uses one set. Beat t uses the settings held after E(t) for its cut test, its
+pairs and its drain decision. The counters count accepted records, arrivals
+pruned by the cut, candidates pruned by a pair (window entries and arrivals)
+and records sent. Their fields and access are given in the dgr interface
+document, section Ring registers.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Domain
+   * - clk
+     - 1.25 ns
+     - everything but the ring
+   * - ring_clk
+     - 10 ns
+     - ring chain, settings shadow and the ring side of the handshakes
+
+The two clocks are asynchronous. A signal that crosses is a toggle
+through a two-flop synchronizer (``dgr_sync``) or data held stable while the
+toggle that qualifies it crosses. Settings cross with the update toggle.
+Counters cross back when the main domain echoes the capture toggle on the
+snapshot toggle. The main domain asks for a settings copy with the reload
+toggle.
+In the functional mode clk must run at least 4 times as fast as ring_clk.
+
+Resets
+======
+
+rst_n and ring_rst_n are active low. Each is synchronized in its own domain
+for both assertion and release by ``dgr_reset_sync``, two flops with no
+asynchronous set or clear. Behind the synchronizer the reset is synchronous
+and distributed through registers, so it is timed as data, and no scan flop
+has an asynchronous reset. Both clocks must run for a reset to complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Minimum length
+     - Cleared
+   * - rst_n
+     - 8 clk cycles and 2 ring_clk cycles (16 clk cycles in the functional
+       mode)
+     - window, bitmaps, queues, counters, snapshot, pipeline, output
+       buffers and the valid flag of the settings copy
+   * - ring_rst_n
+     - 8 ring_clk cycles
+     - ring chain (to 0), shadow (to the defaults), ring toggles and the
+       capture state
+
+Main reset alone
+----------------
+
+Let F be the first clk edge that samples rst_n low. in_ready and out_valid
+are registers forced low from F+2, so a transfer can still complete up to
+edge F+2 and none completes after it. Counted from the fall of rst_n, F+2 is
+the third clk edge, or the fourth when the first edge after the fall does not
+sample the low level. Records transferred up to F+2 are lost with the rest of
+the block's state. All other main registers take their reset values at F+3
+and later.
+
+A main reset keeps the ring's chain and shadow, so the settings are not lost.
+While the main domain is in reset it follows the ring's toggles without
+acting on them, holds its reload toggle at 0 and answers captures with
+the cleared snapshot. At the first edge out of reset (R+3, where R is the
+first edge that samples rst_n high) the reload toggle flips to 1. The ring
+answers by flipping its update toggle over the unchanged shadow, the main
+domain copies the shadow at the next E edge after the synchronized toggle
+changes, and in_ready rises at the O edge after that copy. The settings
+therefore always cross by a toggle, even when a ring update lands during the
+release.
+
+The minimum of 2 ring_clk cycles comes from the reload toggle. After an
+earlier main reset the toggle is 1, and the reset holds it at 0 for as long
+as rst_n is low. The ring must sample that 0 at least once, or it sees no
+change when the toggle returns to 1 and in_ready never rises.
+
+Ring reset alone
+----------------
+
+Let edge 1 be the first ring_clk edge that samples ring_rst_n high. The ring
+is out of reset from edge 4. Commands at edges 1 to 3 are ignored, commands
+from edge 4 on are accepted, and ring_out is 0 until then. In reset the chain
+is 0, the shadow holds the defaults, the update and capture toggles are 0, no
+capture is live, and the ring follows the main domain's reload and snapshot
+toggles without acting on them. At edge 4 the ring flips its update toggle
+once (the boot flip), so the main domain copies the defaults whatever the
+toggle's earlier state. When the toggle was 1 before the reset, the main
+domain also copies the defaults when the reset clears the toggle. The
+counters and the traffic carry on, and in_ready is not affected.
+
+Both resets together
+--------------------
+
+When both domains are reset, either may leave reset first. A reload that the
+ring sees while it is still in reset is absorbed, and the boot flip then
+provides the copy. A boot flip that the main domain sees while it is still in
+reset is absorbed, and the reload then provides it. in_ready rises after the
+later of the two.
+
+Ring protocol
+=============
+
+The ring is a chain of 235 bits on ring_clk. Bit 0 leaves first on ring_out,
+which is the register of chain bit 0, and ring_in enters at bit 234. Bits
+106:0 hold the settings and bits 234:107 the four counters. The host sends
+commands as levels on ring_shift, ring_capture and ring_update, sampled at
+ring_clk edges.
+
+* ring_shift moves the chain by one bit.
+* ring_update copies chain bits 106:0 to the shadow and flips the update
+  toggle. The main domain copies the shadow at an E edge once the
+  synchronized toggle has changed.
+* ring_capture flips the capture toggle and makes the capture live, unless a
+  capture is already outstanding. The main domain copies its counters into
+  the snapshot and echoes the capture toggle on the snapshot toggle. When
+  the echo arrives and the capture is still live, the ring loads the chain
+  with the snapshot counters and the shadow.
+* ring_shift or ring_update cancels a live capture, one accepted at the same
+  edge included, so a capture answered after the host has moved the chain
+  never overwrites it. The capture stays outstanding until its echo arrives.
+
+The first edge that accepts commands after ring_rst_n rises is edge 4, as
+given above. The command outcomes and latencies are given edge by edge in the
+dgr interface document, section Ring.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 15 15
+
+   * - Mode
+     - clk
+     - ring_clk
+     - scan_en
+     - test_mode
+   * - func
+     - 1.25 ns
+     - 10 ns
+     - 0
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+The design has full scan with nine chains, eight on clk (scan_in and
+scan_out bits 0 to 7) and one on ring_clk (bit 8). The flow replaces the
+flops with SDFHx1_ASAP7_75t_R and stitches the chains. SDFHx1 has only a QN
+output, so each chain inverts the data at every flop, and the test program
+must account for the parity of each chain. The scan ports stand in the RTL,
+with scan_out tied to 0 until the chains are stitched.
+
+test_mode at 1 bypasses both reset synchronizers and passes the reset pins
+straight through. Each clock gate is an ICGx1_ASAP7_75t_R behind ``dgr_icg``,
+with its SE pin on scan_en, so gated clocks run during shift. The
+lane registers, the bank write and SRAM registers, the window columns, the
+output buffers, the ring chain, the shadow, the settings and the snapshot are
+gated by their load enables. The SRAM chip enables are held at 0 while
+scan_en is 1, so shifting cannot write the store.
+
+Floorplan
+=========
+
+The outline is a rectangle of 1.25 to 1 (width to height), sized for a 48%
+starting utilization. The utilization counts standard cells, scan flops
+included, and macros over the core. The figures below are planned. At RTL
+freeze the measured synthesis area replaces the cell area, the outline is
+fixed from it, and the macro positions follow the final width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Planned figure
+   * - 9,300 flops as SDFHx1 (0.3645 um2 each)
+     - 3,390 um2
+   * - about 41,700 other cells, near 0.09 um2 each because the xp cells
+       are barred and the smallest two-input cell is 0.087 um2
+     - 3,800 um2
+   * - standard cells
+     - about 7,200 um2
+   * - eight macros of 16.72 x 84 um
+     - 11,236 um2
+   * - core at 48% (18,436 um2 / 0.48)
+     - 38,400 um2
+   * - height (square root of 38,400 / 1.25) and width
+     - 175 um and 219 um
+
+The eight macros stand in one row along the north edge, banks 0 to 3 from
+west to east. A macro has all its pins on one edge, with rd_out at one end,
+wd_in in the middle, and addr_in, we_in, ce_in and clk at the other end. The
+two macros of a bank face each other across a pin channel of about 10 um.
+The west macro (macro 0) is placed R180 and the east macro (macro 1) MX, so
+that clk, ce, we and addr face the logic to the south, wd_in runs up the
+middle of the channel, and rd_out sits at the far end. The banks stand back
+to back about 3 um apart. The row is about 183 um wide (8 x 16.72 + 4 x 10 +
+3 x 3) and leaves about 18 um at each end. The macros block M1 to M4, so M5
+to M7 run over them. The channel width is set at the first placement from the
+congestion map and the hold buffers that the channel must hold.
+
+The bank controllers sit under their channels. The window columns and the
+prune array fill the middle of the logic area below the macro row. The prune
+array is placed as a grid of four arrival rows by W entry columns, with each
+entry's flops beside its column. The input lanes sit along the west edge and
+the output buffers along the east edge, lane 0 to the north on both. The
+write mux sits at the west edge, so each bank gets a 256-bit bus of its own. The
+2,048 write and read data wires cross the die from west to east, about 1,024
+across any vertical cut, on M4 in the logic area and M6 over the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Pins
+   * - west
+     - in_valid, in_data, in_ready
+   * - east
+     - out_valid, out_data, out_ready
+   * - south, near the center
+     - clk, rst_n, ring_clk, ring_rst_n, the ring ports and the scan ports
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
+rails at the row pitch, sparse M5 and M6 straps, and a mesh on M7 to M9 with
+the supply pins on M9. Over each macro, M5 straps tie its M4 rails into the
+mesh. The static IR drop must stay within 3% of 0.7 V (21 mV) per rail, with
+4 mW per macro and the feed points on the processor's 50 um bump pitch.
+
+Clocking
+========
+
+clk enters at the south edge. Its tree aims at under 400 ps of insertion
+(about 370 ps with RVT buffers) and under 30 ps of skew between registers.
+The SRAM clock pins hang on a branch tapped ahead of the registers that drive
+the SRAM inputs, and the branch ends in a buffer within about 20 um of the
+pins, which keeps their slew under 60 ps. At FF the SRAM clock must lead
+those registers by at least 10 ps at the pin. The macro needs 50 ps of hold,
+and with the 8 ps hold uncertainty the register's clock-to-Q and wire must
+then cover 48 ps. An SDFHx1 gives about 43 ps into 3 fF at FF, so the margin
+is small, and the clock-tree stage must report the lead and the hold slack at
+the SRAM pins. At SS the lead is taken from the register-to-macro paths,
+which are short and have several hundred ps to spare.
+
+ring_clk drives a small tree for the ring logic at the south edge. Flops and
+clock buffers are RVT, and logic is LVT. SLVT is used only where repair needs
+it on the prune loop, and SLVT cells must stay at or below 25% of the
+instances.
+
+Timing budgets
+==============
+
+Timing is signed off at SS (0.63 V, 100 C) with 40 ps of setup uncertainty
+and a 5% derate on cells and nets, and hold is also checked at FF with 8 ps
+of uncertainty. The SRAM views are typical only, so they take a 10% derate
+and the figures that rest on them are estimates. Port budgets count from the
+mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - register to register
+     - (1,250 - 40) / 1.05 = 1,152 ps, less about 110 ps of clock-to-Q and
+       40 ps of setup, leaves about 1,000 ps of logic and wire
+   * - compare cycle, O(t) to E(t+1)
+     - about 500 ps for the fan-out of each descriptor to W + 3
+       comparators, the stub match, the one-hot product select and the
+       20-bit comparison
+   * - update cycle, E(t+1) to O(t+1)
+     - about 300 ps for the kill reduction, compaction, eviction and the
+       queue and waiting updates
+   * - in_valid and in_data (500 ps outside)
+     - (1,250 - 500 - 40) / 1.05 = 676 ps, less setup, leaves about 630 ps
+       from the pin to the lane register
+   * - in_ready (500 ps outside)
+     - 676 ps, less clock-to-Q, leaves about 565 ps from the register to the
+       pin
+   * - out_valid and out_data (625 ps outside)
+     - (1,250 - 625 - 40) / 1.05 = 557 ps, less clock-to-Q, leaves about
+       450 ps from the output buffer to the pin
+   * - out_ready (625 ps outside)
+     - 557 ps, less setup, leaves about 515 ps to the register enables
+   * - SRAM read
+     - 218 ps typical, 240 ps derated, which leaves about 800 ps for the
+       read data to reach the output buffer
+   * - ring ports
+     - half the ring period, 5,000 ps
+   * - crossings
+     - 1,250 ps, set with ``set_max_delay -ignore_clock_latency``, with a
+       false path for hold
+
+The prune loop (compare and update cycles) is its own path group, with no
+multicycle or false path across it. The crossing bound of one clk period
+holds because the held data is sampled no earlier than two clk cycles after
+its toggle changes. In the shift mode each port has half the 10 ns shift
+period.
