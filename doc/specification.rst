@@ -36,8 +36,12 @@ The sizes are parameters of ``dgr_pkg``.
      - 4
      - store banks and window columns
    * - WINDOW (W)
-     - 16
-     - window entries, set from the first synthesis to 8, 12, 16, 20 or 24
+     - 8
+     - window entries, set to 8 from the first synthesis (8, 12, 16, 20 or 24
+       are allowed)
+   * - FULL_BANKS_ALLOWED
+     - 0
+     - full banks the lanes run with, 1 when 3W/4 is at least 8, else 0
    * - DEPTH
      - W/4
      - entries per window column
@@ -170,33 +174,35 @@ Window rule in arrival order
 A candidate is evicted only after DEPTH later survivors have joined its
 column. While no bank is full, the bank pointer sends any four consecutive
 records to four different banks, so the next records in the candidate's bank
-come at least 4, 8, 12 and 16 records after it (at W = 16). Each candidate
+come at least 4 and 8 records after it (at W = 8). Each candidate
 is therefore compared with at least the next W records in arrival order, and
 with more when pruning leaves its column room. With no pruning the window
 holds the W most recent candidates.
 
-While one bank is full, the pointer skips it, so any three consecutive
-records go to three different banks. A bank becomes full only in the beat
-after it took a record, so within one round of the pointer at most one bank
-is skipped. A candidate is then compared with at least the next 3W/4
-records, which is 12 at W = 16.
-
-While two or more banks are full, the block holds all four in_ready low. With
-two banks left, a column would take every second record and the rule would
-fall to W/2 records (8 at W = 16), and with one bank left to W/4. The
-pointer does not move while nothing is accepted, so the rule above resumes as
-soon as at most one bank is full again.
+If the lanes ran on while one bank is full, the pointer would skip it, any
+three consecutive records would go to three different banks, and a
+candidate would be compared with only the next 3W/4 records. With two banks
+left the rule would fall to W/2 records, and with one bank left to W/4. The
+window must never hold the rule for fewer than 8 records, so the number of
+full banks that the lanes run with is FULL_BANKS_ALLOWED: 1 when 3W/4 is at
+least 8 (W of 12 and more), and 0 at W = 8. With more full banks than that,
+the block holds all four in_ready low. At W = 8 this means that one full
+bank stops every lane until a send frees one of its rows. The pointer does
+not move while nothing is accepted, so the full rule resumes as soon as the
+bank has room again.
 
 Window depth
 ------------
 
-The column window catches fewer duplicates than a global window of the 16
+The column window catches fewer duplicates than a global window of the W
 most recent live candidates only when pruning falls unevenly across the
 banks. A global window was rejected because four of the oldest live entries
 can sit in one bank, and four evictions from one bank in one beat would break
 the output latency. The reference model measures the difference over the
-ghost phase of the sustained workload. There, a global window would catch
-FIGURE_O2 duplicates that the column window misses.
+ghost phase of the sustained workload (case workload of
+``model/gen_cases.py``, beats 750 to 1499, W = 8). There, a global window
+would catch 53 duplicates among the 3,000 arrivals that the column window
+misses, about 1.8% of the arrivals.
 
 Store
 =====
@@ -212,9 +218,11 @@ one bank. After a group that is not empty, p is the bank of its last record
 plus 1, modulo 4. After an empty group p is unchanged.
 
 Let k be the number of banks that are full for a beat. With k = 0 all four
-in_ready are raised. With k = 1 three are raised and lane rot is held low,
-where rot (2 bits, reset 0) advances by one after each beat with k = 1, so
-that no lane starves. With k of 2 or more all four are held low. in_ready is
+in_ready are raised. With k = 1 and FULL_BANKS_ALLOWED = 1 three are raised
+and lane rot is held low, where rot (2 bits, reset 0) advances by one after
+each such beat, so that no lane starves. With more full banks than
+FULL_BANKS_ALLOWED all four are held low (at W = 8, whenever any bank is
+full). in_ready is
 also held low while the block is in reset and until the settings have been
 copied after a main reset.
 
@@ -435,6 +443,10 @@ changes, and in_ready rises at the O edge after that copy. The settings
 therefore always cross by a toggle, even when a ring update lands during the
 release.
 
+The beat phase restarts with every main reset. Let R be the first clk edge
+that samples rst_n high. The accept edges are then R+4, R+6 and so on, and
+in_ready is only ever high in a cycle that ends at one of them.
+
 The minimum of 2 ring_clk cycles comes from the reload toggle. After an
 earlier main reset the toggle is 1, and the reset holds it at 0 for as long
 as rst_n is low. The ring must sample that 0 at least once, or it sees no
@@ -454,6 +466,17 @@ toggle's earlier state. When the toggle was 1 before the reset, the main
 domain also copies the defaults when the reset clears the toggle. The
 counters and the traffic carry on, and in_ready is not affected.
 
+Resets in test mode
+-------------------
+
+With test_mode = 1 each reset pin drives its domain's early reset directly,
+past both flops of the synchronizer, so scan can control the resets. A
+reset then forces in_ready and out_valid low at the first edge of the clock
+that samples the pin low, the other registers take their reset values at
+the next edge, and a pulse that covers one rising edge of the clock is
+enough. The release handshakes
+are the same as in the functional mode.
+
 Both resets together
 --------------------
 
@@ -462,6 +485,17 @@ ring sees while it is still in reset is absorbed, and the boot flip then
 provides the copy. A boot flip that the main domain sees while it is still in
 reset is absorbed, and the reload then provides it. in_ready rises after the
 later of the two.
+
+When both resets are asserted together, the main domain enters reset within
+three clk cycles and clears its reload toggle, long before the ring's own
+reset takes effect. The ring would answer that change over the shadow that
+it still holds, and the main domain, once released, would start with the
+pre-reset settings and change to the defaults in mid-traffic. To avoid this,
+the ring ignores reload requests from the second ring_clk edge that samples
+ring_rst_n low (when its reset synchronizer asserts), one edge before the
+rest of the ring enters reset. The main domain then waits for the boot flip
+and starts with the defaults. This holds when ring_rst_n falls no later than
+rst_n, or within one clk cycle after it.
 
 Ring protocol
 =============

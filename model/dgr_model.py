@@ -421,7 +421,7 @@ class Simulation:
         k = sum(self.full)
         if k == 0:
             self.in_ready = [True] * LANES
-        elif k == 1:
+        elif k == 1 and self.window - self.window // LANES >= 8:
             self.in_ready = [lane != self.rotation for lane in range(LANES)]
             self.rotation = (self.rotation + 1) % LANES
         else:

@@ -1,6 +1,7 @@
 # dgr test case generator
 
 import argparse
+import re
 import math
 import pathlib
 import sys
@@ -9,6 +10,8 @@ import zlib
 
 import dgr_model as model
 from dgr_model import LANES, LAYERS, Settings
+
+ROWS = 256
 
 FULL_MASK = (1 << LAYERS) - 1
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
@@ -273,10 +276,20 @@ def build_full_two(rng, window):
         return ready_words(first_end + 1, stalls=[(1, 0, first_end),
                                                   (2, second_start, second_end)])
 
+    # With W = 8 one full bank would leave a 6-record window rule, so one full bank holds the lanes
+    one_allowed = window - window // LANES >= 8
+    held_at = 2 if one_allowed else 1
     case.ready = pattern(2000, 2000)
-    both = beats_where(case.run(), lambda t: t.k >= 2)[0]
+    both = beats_where(case.run(), lambda t: t.k >= held_at)[0]
     case.ready = pattern(2 * (both + 60), 2 * (both + 30))
     case.truncate(both + 80)
+
+    if not one_allowed:
+        result = case.run()
+        refused = beats_where(result, lambda t: t.k >= 1)
+        require(len(refused) >= 20 and all(result.trace[b].in_ready == 0 for b in refused),
+                "full_two: in_ready not held low with a full bank")
+        return case, result
 
     # duplicate pair 12 records apart inside the one-full-bank phase
     result = case.run()
@@ -302,6 +315,32 @@ def build_full_two(rng, window):
     refused = beats_where(result, lambda t: t.k >= 2)
     require(len(refused) >= 20 and all(result.trace[b].in_ready == 0 for b in refused),
             "full_two: in_ready not held low with two full banks")
+    return case, result
+
+
+# Each lane stalls in turn until its bank is full, then the backlog drains
+def build_stall_each(rng, window):
+    settings = Settings(share_min=3)
+    case = Case("stall_each", settings, window)
+    code = Code(2)
+    segment = 700
+    busy = 340
+    stalls = []
+    for turn, lane in enumerate((3, 1, 0, 2)):
+        start = turn * segment
+        for beat in range(start, start + busy):
+            for other in range(LANES):
+                case.add(other, fresh(rng, code, beat, random_mask(rng, 3, LAYERS)))
+        stalls.append((lane, 2 * start + 20, 2 * (start + busy)))
+    case.ready = ready_words(2 * 4 * segment, random.Random(rng.getrandbits(32)), 0.1, stalls)
+    assign_ghosts(case, case.run(), rng, 0.05, list(range(1, 9)))
+
+    result = case.run()
+    for bank in range(LANES):
+        rows = {c.row for c in result.candidates if c.bank == bank}
+        require(len(rows) == ROWS, f"stall_each: bank {bank} used {len(rows)} rows")
+    require(len(beats_where(result, lambda t: t.k == 1)) >= 100,
+            "stall_each: too few beats with one full bank")
     return case, result
 
 
@@ -973,6 +1012,7 @@ BUILDERS = [
     ("workload", build_workload),
     ("stalls", build_stalls),
     ("full_two", build_full_two),
+    ("stall_each", build_stall_each),
     ("drain", build_drain),
     ("drain_stall", build_drain_stall),
     ("drain_off", build_drain_off),
@@ -998,10 +1038,19 @@ BUILDERS = [
 ]
 
 
+# read W from the RTL package, so that the cases follow the design
+def rtl_window():
+    text = (REPOSITORY / "rtl" / "dgr_pkg.sv").read_text()
+    found = re.search(r"localparam\s+int\s+WINDOW\s*=\s*(\d+)\s*;", text)
+    if not found:
+        raise SystemExit("gen_cases: no WINDOW parameter in rtl/dgr_pkg.sv")
+    return int(found[1])
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="write the dgr test cases")
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
-    parser.add_argument("--window", type=int, default=16, choices=model.WINDOW_SIZES)
+    parser.add_argument("--window", type=int, default=rtl_window(), choices=model.WINDOW_SIZES)
     parser.add_argument("--only", nargs="*", help="build these cases only")
     options = parser.parse_args(arguments)
 

@@ -17,7 +17,7 @@ CASES = HERE.parent / "tests" / "cases"
 FULL = 0b111111
 EXPECTED_CASES = """workload stalls full_two drain drain_stall drain_off share0 share1 share5 share6
 share7 cut_edges dof_edges dof_zero_triple o1_single o1_diagonal o3_pruned_oldest queue_tie
-random1 random2 ring_traffic reset_before reset_after""".split()
+random1 random2 ring_traffic reset_before reset_after stall_each""".split()
 
 
 def descriptor(chi, mask, stubs=(1, 2, 3, 4, 5, 6)):
@@ -467,7 +467,7 @@ def test_case_files_replay(name):
     if config[19]:
         changes = [(config[19], Settings(config[20], config[21], tuple(config[22:28])))]
     result = m.simulate([[(present, value) for present, _, value in lane] for lane in lanes],
-                        ready, settings, changes)
+                        ready, settings, changes, gen_cases.rtl_window())
     for lane, records in enumerate(lanes):
         assert [accept for _, accept, _ in records] == result.accept_beats[lane]
     assert outputs == [(lane, cycle, c.evict_cycle, c.record)

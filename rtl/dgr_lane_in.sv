@@ -192,7 +192,7 @@ module dgr_lane_in import dgr_pkg::*; (
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      ready_next[i] = offer && (full_count == 3'd0 || (full_count == 3'd1 && rotate != 2'(i)));
+      ready_next[i] = offer && (full_count == 3'd0 || (FULL_BANKS_ALLOWED == 1 && full_count == 3'd1 && rotate != 2'(i)));
     end
   end
 
@@ -213,7 +213,7 @@ module dgr_lane_in import dgr_pkg::*; (
     end else if (!phase_e) begin
       pointer <= pointer_next;
       full <= full_next;
-      if (full_count == 3'd1) begin
+      if (FULL_BANKS_ALLOWED == 1 && full_count == 3'd1) begin
         rotate <= rotate + 2'd1;
       end
     end

@@ -5,8 +5,11 @@ package dgr_pkg;
   // sizes
   localparam int LANES = 4;
   localparam int BANKS = 4;
-  localparam int WINDOW = 16;
+  localparam int WINDOW = 8;
   localparam int DEPTH = WINDOW / BANKS;
+
+  // One full bank shrinks the window rule to 3W/4 records; below 8 the lanes hold instead
+  localparam int FULL_BANKS_ALLOWED = (WINDOW - DEPTH >= 8) ? 1 : 0;
   localparam int ROWS = 256;
   localparam int ROW_BITS = 8;
   localparam int RECORD_BITS = 256;

@@ -167,6 +167,8 @@ module dgr_tb;
   int edge_no = 0;
   int reset_edge = -100;
   int last_low_edge = -100;
+  int release_edge = -100;
+  real fall_time = -1.0e9;
   bit rst_was_high = 1'b1;
   bit idle_check = 1'b0;
   bit armed = 1'b0;
@@ -181,10 +183,16 @@ module dgr_tb;
     bit quiet;
     e = edge_no;
 
+    // track the edge R that first samples rst_n high after a reset
+    if (rst_n && !rst_was_high)
+      release_edge = e;
+
     // track the edge F that first samples rst_n low
     if (!rst_n) begin
-      if (rst_was_high)
+      if (rst_was_high) begin
         reset_edge = e;
+        fall_time = $realtime;
+      end
       last_low_edge = e;
     end
     rst_was_high = rst_n;
@@ -200,6 +208,10 @@ module dgr_tb;
       fail($sformatf("in_ready %b during main reset (edge F+%0d), expected 0000", in_ready, e - reset_edge));
     if (quiet && out_valid != 4'b0)
       fail($sformatf("out_valid %b during main reset (edge F+%0d), expected 0000", out_valid, e - reset_edge));
+
+    // accept edges after a main reset are R+4, R+6 and so on
+    if (armed && !test_mode && rst_n && in_ready != 4'b0 && (e - release_edge) % 2 != 0)
+      fail($sformatf("in_ready %b at edge R+%0d, expected accept edges R+4+2k only", in_ready, e - release_edge));
 
     // in_ready is high in accept cycles only, never two cycles running
     if (armed_before && (in_ready & prev_in_ready) != 4'b0)
@@ -558,10 +570,17 @@ module dgr_tb;
   // resets
   real release_time = 0.0;
 
+  // minimum main reset: 8 clk cycles and 2 ring_clk cycles
+  function automatic int main_reset_cycles();
+    int cycles;
+    cycles = int'($ceil(2.0 * RING_PERIOD / period_ns));
+    return (cycles > 8) ? cycles : 8;
+  endfunction
+
   task automatic main_reset();
     @(negedge clk);
     rst_n = 1'b0;
-    repeat (8)
+    repeat (main_reset_cycles())
       @(negedge clk);
     rst_n = 1'b1;
     release_time = $realtime;
@@ -572,7 +591,7 @@ module dgr_tb;
     ring_rst_n = 1'b0;
     fork
       begin
-        repeat (8)
+        repeat (main_reset_cycles())
           @(negedge clk);
         rst_n = 1'b1;
         release_time = $realtime;
@@ -594,10 +613,18 @@ module dgr_tb;
   function automatic real reload_bound();
     real release_edge;
     real trigger;
+    real entry;
     release_edge = release_time + period_ns / 2.0;
     trigger = next_ring_posedge(release_edge + 2.0 * period_ns) + RING_PERIOD;
     if (last_update_time > release_edge - 2.0 * period_ns && last_update_time < trigger)
       trigger = last_update_time;
+
+    // The reset clears the reload toggle at F+3, and the ring may answer that change after the release.
+    entry = next_ring_posedge(fall_time + 3.0 * period_ns) + RING_PERIOD;
+    if (entry < trigger)
+      trigger = entry;
+    if (trigger < release_edge + 3.0 * period_ns)
+      trigger = release_edge + 3.0 * period_ns;
     return trigger + 2.0 * period_ns;
   endfunction
 
@@ -1163,7 +1190,7 @@ module dgr_tb;
       prepare_case(setting_before);
       f = (int'(cfg[15]) / 2) / 2 * 2 + trial;
       play_case(START_RESET, f, BOUND_RELOAD);
-      repeat (5)
+      repeat (main_reset_cycles() - 3)
         @(negedge clk);
       if (setting_after != setting_before)
         ring_write(setting_after);
@@ -1417,7 +1444,7 @@ module dgr_tb;
           ring_release_time = $realtime;
         end
       join_none
-      repeat (8)
+      repeat (main_reset_cycles())
         @(negedge clk);
       rst_n = 1'b1;
       release_time = $realtime;
@@ -1433,6 +1460,40 @@ module dgr_tb;
       shadow_expected = DEFAULTS;
       final_check('0);
     end
+    run_test_mode();
+  endtask
+
+  // test_mode passes both reset pins straight through their synchronizers
+  task automatic run_test_mode();
+    chain_t seen;
+    chain_t pattern;
+    $display("test_mode: reset pins bypass the synchronizers");
+    test_mode = 1'b1;
+
+    // a ring reset clears the chain
+    pattern = random_chain() | 235'b1;
+    ring_align();
+    ring_shift_chain(pattern, seen);
+    ring_align();
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (2)
+      @(negedge ring_clk);
+    ring_shift_chain('0, seen);
+    if (seen != '0)
+      fail($sformatf("test_mode: chain %h after a ring reset, expected 0", seen));
+    ring_idle(4);
+
+    // the main domain leaves reset and raises in_ready again
+    main_reset();
+    wait_ready(BOUND_NONE);
+    test_mode = 1'b0;
+
+    // back to a reset made through the synchronizers
+    power_on();
+    main_reset();
+    wait_ready(BOUND_NONE);
   endtask
 
   // one capture at a random point of the traffic; its shift may outlast the case
@@ -1500,8 +1561,9 @@ module dgr_tb;
     end
     case (test)
       "workload": run_workload();
-      "stalls": run_list('{"stalls", "full_two"});
-      "drain": run_list('{"drain", "drain_stall", "drain_off"});
+      "stalls": run_list('{"stalls", "full_two", "stall_each"});
+      // drain_off leaves survivors in the window, so it goes last
+      "drain": run_list('{"drain", "drain_stall", "drain_one", "drain_max", "drain_off"});
       "ring": run_ring();
       "reset_main": run_reset_main();
       "reset_ring": run_reset_ring();
