@@ -1121,6 +1121,19 @@ module dgr_tb;
     ring_read(chain_t'(ALT_A), seen);
     check_readback("ring capture after a cancelled one", seen, shadow_expected, counts);
 
+    // a capture cancelled by an update at the next edge
+    ring_align();
+    ring_step(1'b0, 1'b0, 1'b0, 1'b1);
+    ring_step(1'b0, 1'b0, 1'b1, 1'b0);
+    shadow_expected = ALT_A;
+    ring_idle(CAPTURE_WAIT);
+    ring_shift_chain(chain_t'(ALT_A), seen);
+    if (seen != chain_t'(ALT_A))
+      fail($sformatf("ring: a capture cancelled by ring_update changed the chain: shifted out %h, expected %h",
+                     seen, chain_t'(ALT_A)));
+    ring_read(chain_t'(ALT_A), seen);
+    check_readback("ring capture after one cancelled by an update", seen, shadow_expected, counts);
+
     // ring_shift and ring_update at one edge: the shadow takes the chain before the shift
     pattern = chain_model;
     ring_align();
