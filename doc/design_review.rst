@@ -27,7 +27,7 @@ open until its test or run has passed.
      - A bank pointer that advances by the number of records accepted, so
        any four consecutive records use four banks.
      - test=review (cases o1_single, o1_diagonal)
-     - open
+     - passed
    * - O2
      - When the next four arrivals of a bank survive and the rest are
        pruned, a candidate leaves its column while nine older entries stay,
@@ -38,7 +38,7 @@ open until its test or run has passed.
      - the model's global-window count over the ghost phase
        (model/gen_cases.py, case workload), and the figure in the dgr
        specification, Window depth
-     - open
+     - 53 of 3,000 arrivals at W = 8
    * - O3
      - A full column whose oldest entry is pruned while a survivor joins
        would free that entry's row and also mark it waiting, so a record is
@@ -48,7 +48,7 @@ open until its test or run has passed.
        joiner exceed W/4, and a pruned entry is never evicted.
      - test=review (case o3_pruned_oldest) and the free-and-waiting
        assertion in dgr_bank
-     - open
+     - passed
    * - O4
      - Three duplicates with (dof, chi) of (2, 5.0), (0, 0) and (2, 1.0)
        and rising tags prune each other in a cycle, so none survives.
@@ -56,7 +56,7 @@ open until its test or run has passed.
      - A dof-0 candidate loses to any candidate with dof above 0, and two
        dof-0 candidates are ordered by tag.
      - test=edges (case dof_zero_triple)
-     - open
+     - passed
    * - L1
      - The synchronous reset reached in_ready one or more cycles after rst_n
        fell, so the upstream retired records that the reset then dropped.
@@ -64,7 +64,7 @@ open until its test or run has passed.
      - in_ready and out_valid are forced low by the synchronized reset, and
        no transfer completes after a fixed edge (refined by R1).
      - test=reset_main
-     - open
+     - passed
    * - L2
      - After an even number of updates a ring reset leaves the update toggle
        at 0 with no change, so the main domain keeps old settings while the
@@ -74,7 +74,7 @@ open until its test or run has passed.
        follows the other's synchronized toggle during its reset, and the
        snapshot toggle echoes the capture toggle.
      - test=reset_ring
-     - open
+     - passed
    * - L3
      - Released from its reset, the main domain copied the shadow with no
        toggle event while a ring update landed, took a mixed cut and pruned
@@ -83,7 +83,7 @@ open until its test or run has passed.
      - The main domain copies only on a toggle event, asks for the copy
        with a reload toggle, and raises in_ready only after it.
      - test=reset_main (ring update in each ring cycle around the release)
-     - open
+     - passed
    * - L4
      - A host that shifts from the first ring_clk edge after ring_rst_n
        rises loses the bits given before the ring leaves reset, so the
@@ -92,7 +92,7 @@ open until its test or run has passed.
      - Commands are accepted from edge 4 after the release, and ring_out is
        0 until then.
      - test=ring (access at edge 4 and at edge 3)
-     - open
+     - passed
    * - L5
      - A long downstream stall fills the store, the block refuses records,
        and the idle count drains the window while a record waits upstream,
@@ -101,7 +101,7 @@ open until its test or run has passed.
      - A beat counts as idle only when no lane presents in_valid and the
        block offers.
      - test=drain (case drain_stall)
-     - open
+     - passed
    * - B1
      - Five or six frees per bank per beat on every bitmap row and a
        1,024-bit write mux beside the banks bring the design to about 54,000
@@ -110,7 +110,7 @@ open until its test or run has passed.
      - The write mux moves to the west edge, pruned rows are freed through
        a short queue in each bank, and the unit budgets are restated.
      - the first synthesis run record, runs/synth_w16.rst
-     - open
+     - run; banks still 1.4 times the restated budget
    * - B2
      - Two general 16 x 4 products per pair bring the prune network to about
        28,700 cells.
@@ -118,7 +118,7 @@ open until its test or run has passed.
      - Each product is a one-hot select among 0, 2chi, 4chi, 6chi and 8chi,
        with 3chi computed once per candidate.
      - the first synthesis run record, runs/synth_w16.rst
-     - open
+     - run; about 350 cells a pair with -noabc
    * - B3
      - With the macros in R0 the SRAM control pins sit 84 um from the logic,
        and the longer clock leg and its slew make hold fail on about 1,100
@@ -135,7 +135,7 @@ open until its test or run has passed.
      - The figures are restated, and the outline is fixed from the measured
        synthesis area at RTL freeze.
      - the floorplan stage of the first placement run, runs/place_1.rst
-     - open
+     - run
    * - R1
      - in_ready and out_valid fell with the asynchronously asserted reset
        inside the setup window of the neighbours' flops, which could then
@@ -146,17 +146,18 @@ open until its test or run has passed.
        the block is reset after that edge.
      - test=reset_main (transfers after rst_n falls), and the dgr
        specification, Resets
-     - open
+     - passed
    * - R2
      - With three banks full every record goes to column 0, so a candidate
        is evicted four records later and its duplicate five records later
        survives, below the required depth of 8.
      - high
-     - Every in_ready is held low while two or more banks are full, and the
-       pointer moves only when records are accepted, so the 12-record rule
-       holds.
+     - The pointer moves only when records are accepted, and every in_ready
+       is held low while more banks are full than FULL_BANKS_ALLOWED (two or
+       more at W of 12 and above, one or more at W = 8), so the window rule
+       never holds for fewer than 8 records.
      - test=stalls (case full_two)
-     - open
+     - passed
    * - R3
      - A capture made during a main reset was either answered over a
        half-shifted chain after the release or swallowed, so that the next
@@ -166,8 +167,8 @@ open until its test or run has passed.
        during its reset, and ring_shift or ring_update cancels a live
        capture.
      - test=reset_main (capture during a main reset) and test=ring (capture
-       cancelled by ring_shift)
-     - open
+       cancelled by ring_shift, and by ring_update)
+     - passed
    * - R4
      - The row that a later duplicate takes after a beat of prunes, and so
        the survivor of an equal-product pair and the send order, depended on
@@ -176,7 +177,30 @@ open until its test or run has passed.
      - The push order, one pop per E edge, the priority against send frees
        and the first allocation edge of a freed row are fixed.
      - test=review (case queue_tie) and the model's free-queue tests
-     - open
+     - passed
+   * - I1
+     - Found by the testbench: with both resets asserted together, the main
+       reset clears its reload toggle within three clk cycles, the ring
+       answers that change over the old shadow before its own reset acts,
+       and the block starts with the pre-reset settings.
+     - high
+     - The ring ignores reload requests from the edge at which its reset
+       synchronizer asserts, one edge before the rest of the ring resets.
+     - test=reset_both
+     - passed
+   * - I2
+     - Found when W was set to 8: with one bank full the lanes would run on
+       three banks and the window rule would hold for 6 records, below the
+       required 8.
+     - high
+     - FULL_BANKS_ALLOWED is 0 at W = 8, so any full bank holds every
+       in_ready low.
+     - test=stalls (cases full_two, stall_each)
+     - passed
+
+Rows marked passed refer to the testbench runs of ``signoff run
+signoff/dgr.toml --only lock,design,bench`` at the commit that sets W = 8,
+and to the model's tests. B3 stays open until the clock tree is built.
 
 The review also corrected budget figures that broke no check, and the dgr
 specification uses the corrected ones. A group near a settings update may

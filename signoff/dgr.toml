@@ -27,5 +27,5 @@ model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"]
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL holds the scan ports with outputs tied low"
+stage = "synthesis"
+reason = "flops are swapped to scan flops after synthesis and chains are stitched after global placement; the RTL holds the scan ports with outputs tied low"

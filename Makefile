@@ -1,0 +1,97 @@
+# dgr build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD = build/flow
+RESULTS = $(BUILD)/results/asap7/dgr/base
+SIGNOFF_CONFIG ?= signoff/dgr.toml
+
+# The platform overwrites DONT_USE_CELLS, so the list must come from the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' $(FLOW_ARGS)
+STAGE = python3 flow/stage.py --stamps $(BUILD)/stamps
+
+RTL = rtl/*.sv
+NETLIST_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/scan.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/repair.tcl flow/check_place.tcl
+
+# Checks and reports read the placed database as it stands: run make place first.
+.PHONY: netlist synth floorplan place check-place report early check-floorplan image clean-flow
+
+netlist:
+	$(STAGE) netlist --inputs $(NETLIST_INPUTS) --outputs $(RESULTS)/1_2_yosys.v -- \
+		$(ORFS) do-yosys-canonicalize do-yosys '&&' \
+		$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scan.tcl RUN_LOG_NAME_STEM=1_3_scan run
+
+# The constraints join the scan netlist here, so that a change to them alone
+# does not repeat synthesis.
+synth: netlist
+	$(STAGE) synth --after netlist --inputs constraints/func.sdc --outputs $(RESULTS)/1_synth.odb -- \
+		cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc '&&' $(ORFS) do-1_synth
+
+floorplan: synth
+	$(STAGE) floorplan --after synth --inputs $(FLOORPLAN_INPUTS) --outputs $(RESULTS)/2_floorplan.odb -- \
+		$(ORFS) do-floorplan
+
+place: floorplan
+	$(STAGE) place --after floorplan --inputs $(PLACE_INPUTS) --outputs $(RESULTS)/3_place.odb -- \
+		$(ORFS) do-place
+
+check-place:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/check_run.tcl RUN_LOG_NAME_STEM=3_check run
+
+report:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+
+check-floorplan:
+	openroad -python -no_splash -exit flow/check_floorplan.py --config flow/config.mk \
+		--start $(RESULTS)/2_1_floorplan.odb --odb $(RESULTS)/3_place.odb
+
+image:
+	DGR_ODB=$(CURDIR)/$(RESULTS)/3_place.odb DGR_DEF=$(CURDIR)/$(BUILD)/placed.def \
+		openroad -no_splash -exit flow/image.tcl
+	DGR_DEF=$(CURDIR)/$(BUILD)/placed.def DGR_IMAGE=$(CURDIR)/$(BUILD)/placed.png FLOW_HOME=$(FLOW_HOME) \
+		klayout -zz -r flow/image.py
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps
+
+# verification
+.PHONY: model cases bench verify flow-ci ci
+
+model:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+verify:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/verify
+
+flow-ci:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+
+# Run the bench and mutants beside the flow, each on its own share of the cores.
+ci: model
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/verify \
+		> build/signoff/verify.log 2>&1 & verify=$$!; \
+	$(MAKE) --no-print-directory flow-ci; flow=$$?; \
+	wait $$verify; checks=$$?; \
+	cat build/signoff/verify.log; \
+	echo "ci: flow exit $$flow, sign-off checks exit $$checks"; \
+	test $$flow -eq 0 && test $$checks -eq 0

@@ -1,0 +1,28 @@
+# placed layout picture, run by klayout -zz
+
+import os
+
+import klayout.db as db
+import klayout.lay as lay
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+options = db.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.macro_resolution_mode = 1
+lefdef.lef_files = [
+    os.path.join(platform, "asap7_tech_1x_201209.lef"),
+    os.path.join(platform, "asap7sc7p5t_28_R_1x_220121a.lef"),
+    os.path.join(platform, "asap7sc7p5t_28_L_1x_220121a.lef"),
+    os.path.join(platform, "asap7sc7p5t_28_SL_1x_220121a.lef"),
+    os.path.join(platform, "fakeram_256x128.lef"),
+]
+
+# load the DEF with its cells as outlines
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+index = view.load_layout(os.environ["DGR_DEF"], options, True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(os.environ["DGR_IMAGE"], 1600, 1300)
+print("image: " + os.environ["DGR_IMAGE"])

@@ -1,0 +1,3 @@
+# timing repair after placement
+
+repair_timing_helper -setup
