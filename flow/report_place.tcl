@@ -18,6 +18,10 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -format summary -digits 1
 
+# register to register, without the port budgets
+report_checks -path_delay max -corner slow -from [all_registers] -to [all_registers] \
+  -group_path_count 5 -endpoint_path_count 1 -format summary -digits 1
+
 # area and Vt mix
 report_design_area
 set flavours {}
