@@ -1,7 +1,8 @@
 First synthesis at W = 16
 =========================
 
-The first synthesis of the whole RTL (commit 58398fb) ran the flow's synthesis
+The first synthesis of the whole RTL (as it stood just before commit 58398fb,
+which added a small reset fix in dgr_ring) ran the flow's synthesis
 stage with the settings of ``flow/config.mk`` at that commit: hierarchical
 synthesis, ``-noabc``, no adder map, LVT logic and RVT flops, DFFHQx4 barred.
 Cells were counted by module with Yosys ``stat`` before scan replacement.
@@ -14,44 +15,46 @@ Cells were counted by module with Yosys ``stat`` before scan replacement.
      - Synthesized
    * - dgr_prune
      - 20,000
-     - 24,734
+     - 24,226
    * - dgr_window
      - 4,500
-     - 8,189
+     - 8,159
    * - dgr_lane_in
      - 5,000
-     - 7,999
+     - 8,132
    * - dgr_bank (four)
      - 14,000
-     - 31,503
+     - 20,340
    * - dgr_lane_out (four)
      - 3,000
      - 6,664
    * - dgr_ring
      - 2,500
-     - 2,660
-   * - top, synchronizers, clock gates
+     - 2,596
+   * - top, synchronizers, clock gates, macros
      -
-     - 96
+     - 88
    * - total
      - 51,000
-     - 81,845
+     - 70,205
 
 The prune network came to about 350 cells per pair (70 pairs), against the
 230 of the plan, because ``-noabc`` maps the one-hot product selects and
 the comparators gate by gate. About a third of the mapped cells are
 inverters, since the only flip-flop without DFFHQx4 has just a QN output.
 The banks are the largest overrun: three row decoders on the free bitmap,
-two on the waiting bitmap and two 256-bit searches cost about 7,900 cells a
-bank.
+two on the waiting bitmap and two 256-bit searches cost about 5,100 cells a
+bank. A draft of the bank before the decoders were shared gave 7,900 cells
+a bank and 81,845 cells in all.
 
 Choice of W
 -----------
 
 One step of four in W moves about 16 pairs of 350 cells and four window
-entries of about 500 cells, so about 7,700 cells. That gives about 74,000
-cells at W = 12 and about 66,000 at W = 8. W = 8 comes nearest to 50,000
-and is taken (commit 361832a). The requirements accept 8 to 24.
+entries of about 550 cells, so about 8,000 cells. That gives about 62,000
+cells at W = 12 and about 54,000 at W = 8. W = 8 comes nearest to 50,000
+and is taken (commit 361832a); its synthesis gave 53,427 cells
+(runs/place_1.rst). The requirements accept 8 to 24.
 
 At W = 8 a bank that is full would leave three banks, and the window rule
 would hold for only six records. The lanes therefore hold every in_ready

@@ -1,0 +1,19 @@
+Run records
+===========
+
+``runs.csv`` lists every run that decided something: the stage it reached,
+setup WNS and TNS at SS and hold WNS at FF (ideal clocks before the tree),
+global-route overflow, DRC count, synthesized cells and the placed area
+with macros. Each row names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What it decided
+   * - synth_w16.rst
+     - Cells by unit at W = 16 against the plan, and W = 8.
+   * - place_1.rst
+     - Floorplan, placement and placed timing at W = 8, with the layout.
+   * - verify_1.rst
+     - Testbench, mutants and model at W = 8, with the surviving mutants.
