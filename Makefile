@@ -18,7 +18,7 @@ STAGE = python3 flow/stage.py --stamps $(BUILD)/stamps
 RTL = rtl/*.sv
 NETLIST_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/scan.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/repair.tcl flow/check_place.tcl
+PLACE_INPUTS = flow/config.mk flow/repair.tcl flow/post_place.tcl flow/check_place.tcl
 
 # Checks and reports read the placed database as it stands: run make place first.
 .PHONY: netlist synth floorplan place check-place report early check-floorplan image clean-flow

@@ -143,9 +143,11 @@ in_data lane i is then accepted into group t.
      - no transfer
 
 The lanes offered in beat t depend on the number k of banks that are full
-for that beat. All four are offered when k is 0, all but lane rot when k is
-1, and none when k is 2 or more. rot starts at 0 and advances by one after
-each beat with k = 1. No lane is offered while the block is in reset or
+for that beat. All four are offered when k is 0. At W = 8, none is offered
+when k is 1 or more, so that the window rule never covers fewer than 8
+records. At W of 12 or more (FULL_BANKS_ALLOWED = 1), all but lane rot are
+offered when k is 1 and none when k is 2 or more; rot starts at 0 and
+advances by one after each beat with k = 1. No lane is offered while the block is in reset or
 before it has copied its settings after a main reset.
 
 The block samples in_valid only at E edges. It places no rule on in_valid or

@@ -15,5 +15,8 @@ with macros. Each row names its record.
      - Cells by unit at W = 16 against the plan, and W = 8.
    * - place_1.rst
      - Floorplan, placement and placed timing at W = 8, with the layout.
+   * - place_2.rst
+     - Supply pins of repair cells connected; the placement checks see
+       floating supply pins and misplaced macros, each seen to fail once.
    * - verify_1.rst
      - Testbench, mutants and model at W = 8, with the surviving mutants.
