@@ -9,7 +9,7 @@ stubs and every candidate above its layer's chi-square cut, keeps the full
 the next layer's engines. A serial register ring on its own clock holds the
 settings and the counters. It is one flat block on ASAP7 at 800 MHz.
 
-![Placed layout, run place_1](runs/place_1.png)
+![Placed layout, run place_2](runs/place_2.png)
 
 The block is not signed off. This release reaches placement; the clock tree,
 routing and the whole sign-off run come next.
@@ -18,18 +18,18 @@ routing and the whole sign-off run come next.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | setup WNS +49.7 ps, TNS 0 (placed, ideal clocks) | place_1 | 361832a |
-| Prune loop group | met at SS, no exception | +337.5 ps (placed, ideal clocks) | place_1 | 361832a |
-| Hold at FF | 8 ps uncertainty | -12.8 ps on SRAM data pins, before the tree and hold repair | place_1 | 361832a |
+| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | setup WNS +49.7 ps, TNS 0 (placed, ideal clocks) | place_2 | 78d6bad |
+| Prune loop group | met at SS, no exception | +337.5 ps (placed, ideal clocks) | place_2 | 78d6bad |
+| Hold at FF | 8 ps uncertainty | -12.8 ps on SRAM data pins, before the tree and hold repair | place_2 | 78d6bad |
 | Throughput in | 1.6 Gsps | 1.6 Gsps | bench test=workload | 929694a |
 | Throughput out | 1.6 Gsps | 1.6 Gsps | bench test=workload | 929694a |
 | Eviction to output | at most 5 cycles | 4 cycles | bench test=workload | 929694a |
 | Window depth | 8 to 24 | 8 | synth_w16 | 361832a |
-| Size | about 50,000 cells | 53,427 synthesized | place_1 | 361832a |
-| Outline | 1.25 to 1 from 48% starting utilization | core 222.48 x 177.93 um at 48.0%, not yet fixed | place_1 | 361832a |
-| SLVT share | at most 25% of instances | 0% (placed) | place_1 | 361832a |
-| Input and output budgets | 500 ps in_*, 625 ps out_*, half period on ring_* | constrained; early sign-off passes | place_1 | 3c4207d |
-| Signal layers | M1 to M7, power on M8 and M9 | set in the flow; not routed yet | place_1 | 3c4207d |
+| Size | about 50,000 cells | 53,427 synthesized | place_2 | 78d6bad |
+| Outline | 1.25 to 1 from 48% starting utilization | core 222.48 x 177.93 um at 48.0%, not yet fixed | place_2 | 78d6bad |
+| SLVT share | at most 25% of instances | 0% (placed) | place_2 | 78d6bad |
+| Input and output budgets | 500 ps in_*, 625 ps out_*, half period on ring_* | constrained; early sign-off passes | place_2 | 78d6bad |
+| Signal layers | M1 to M7, power on M8 and M9 | set in the flow; not routed yet | place_2 | 78d6bad |
 | Static IR drop | at most 3% per rail | not run | | |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | verify_1 | 361832a |
 
