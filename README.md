@@ -48,8 +48,8 @@ routing and the whole sign-off run come next.
 It runs the model's tests, `signoff run signoff/dgr.toml --only
 lock,design,bench,mutants`, the flow through placement with its placement
 checks, `signoff run --early` on the placed database and
-`flow/check_floorplan.py`. `.ci/run` installs pytest and calls it. The flow
-part takes about 30 minutes on eight cores.
+`flow/check_floorplan.py`. `.ci/run` installs pytest and calls it. A whole
+run took 17 minutes on a clean checkout, with the flow on eight cores.
 
 ## Make targets
 
