@@ -18,10 +18,13 @@ STAGE = python3 flow/stage.py --stamps $(BUILD)/stamps
 RTL = rtl/*.sv
 NETLIST_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/scan.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/repair.tcl flow/post_place.tcl flow/check_place.tcl
+PLACE_INPUTS = flow/config.mk flow/stitch.tcl flow/repair.tcl flow/post_place.tcl flow/check_place.tcl
+CTS_INPUTS = flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS = flow/backend.mk flow/pre_route.tcl
+FINISH_INPUTS = flow/backend.mk flow/pre_final.tcl
 
 # Checks and reports read the placed database as it stands: run make place first.
-.PHONY: netlist synth floorplan place check-place report early check-floorplan image clean-flow
+.PHONY: netlist synth floorplan place cts grt route finish gds check-place report early check-floorplan image clean-flow
 
 netlist:
 	$(STAGE) netlist --inputs $(NETLIST_INPUTS) --outputs $(RESULTS)/1_2_yosys.v -- \
@@ -31,8 +34,8 @@ netlist:
 # The constraints join the scan netlist here, so that a change to them alone
 # does not repeat synthesis.
 synth: netlist
-	$(STAGE) synth --after netlist --inputs constraints/func.sdc --outputs $(RESULTS)/1_synth.odb -- \
-		cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc '&&' $(ORFS) do-1_synth
+	$(STAGE) synth --after netlist --inputs constraints/func.sdc constraints/flow.sdc --outputs $(RESULTS)/1_synth.odb -- \
+		cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc '&&' $(ORFS) do-1_synth
 
 floorplan: synth
 	$(STAGE) floorplan --after synth --inputs $(FLOORPLAN_INPUTS) --outputs $(RESULTS)/2_floorplan.odb -- \
@@ -41,6 +44,26 @@ floorplan: synth
 place: floorplan
 	$(STAGE) place --after floorplan --inputs $(PLACE_INPUTS) --outputs $(RESULTS)/3_place.odb -- \
 		$(ORFS) do-place
+
+cts: place
+	$(STAGE) cts --after place --inputs $(CTS_INPUTS) --outputs $(RESULTS)/4_cts.odb -- \
+		$(ORFS) do-cts
+
+grt: cts
+	$(STAGE) grt --after cts --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_1_grt.odb -- \
+		$(ORFS) do-grt
+
+route: grt
+	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_route.odb -- \
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: route
+	$(STAGE) finish --after route --inputs $(FINISH_INPUTS) --outputs $(RESULTS)/6_final.odb -- \
+		$(ORFS) do-finish
+
+gds: finish
+	$(STAGE) gds --after finish --inputs $(FINISH_INPUTS) --outputs $(RESULTS)/6_final.gds -- \
+		$(ORFS) do-gds
 
 check-place:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/check_run.tcl RUN_LOG_NAME_STEM=3_check run
@@ -63,6 +86,28 @@ image:
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps
+
+# sign-off
+.PHONY: signoff signoff-run record
+
+SIGNOFF_JOBS ?= 8
+
+# Rebuild the block to GDS and its views, then run the sign-off command and the
+# project's own checks. Both run to the end, and either one failing fails.
+signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory views
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory signoff-run; run=$$?; \
+	$(MAKE) --no-print-directory checks; own=$$?; \
+	echo "signoff: sign-off exit $$run, own checks exit $$own"; \
+	test $$run -eq 0 && test $$own -eq 0
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+record:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # verification
 .PHONY: model cases bench verify flow-ci ci

@@ -57,6 +57,11 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$main -max 625 [get_ports {scan_en test_mode}]
 set_input_delay {*}$main -min 0 [get_ports {scan_en test_mode}]
 
+# Hold scan and the reset bypass off, as in functional operation. Both inputs
+# change only in test, where the shift mode times them at the test clock.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # Reset pins are asserted asynchronously and enter through their own synchronizer,
 # so the pin is bounded in place of a budget and has no hold check. The zero input
 # delay only gives the bound a start.

@@ -72,6 +72,51 @@ def source_port(net, cache):
     return None
 
 
+def scan_successors(net):
+    """Scan inputs and ports that a net reaches through buffers and inverters."""
+    found, pending, seen = [], [net], set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        found.extend(("port", bterm.getName()) for bterm in net.getBTerms() if bterm.getName().startswith("scan_out"))
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+                found.append(("flop", inst))
+            elif re.match(r"(BUF|HB|INV)", master):
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    pending.append(output)
+    return found
+
+
+def clock_port(inst, cache):
+    """Port behind a flop's clock pin, through the tree's buffers and the clock gates."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        driver = drivers[0].getInst()
+        master = driver.getMaster().getName()
+        if master.startswith("ICG"):
+            net = driver.findITerm("CLK").getNet()
+        elif re.match(r"(BUF|HB|INV|CLK)", master):
+            net = driver.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
 def um(block, value):
     return value / block.getDbUnitsPerMicron()
 
@@ -104,6 +149,9 @@ def main():
     core = block.getCoreArea()
     aspect = core.dx() / core.dy()
     check(abs(aspect - 1.25) <= 0.0125, f"core {um(block, core.dx()):.2f} x {um(block, core.dy()):.2f} um, aspect {aspect:.3f}")
+    die = block.getDieArea()
+    aspect = die.dx() / die.dy()
+    check(abs(aspect - 1.25) <= 0.0125, f"die {um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um, aspect {aspect:.3f}")
     print(f"      placed utilization {100 * utilization(block):.1f}%", flush=True)
 
     # macro row, orientations and keep-outs
@@ -225,6 +273,50 @@ def main():
     check(not plain, f"{len(plain)} flops without scan" + (f" (first {plain[0]})" if plain else ""))
     check(not off_enable, f"{len(off_enable)} scan flops with SE off scan_en"
           + (f" (first {off_enable[0]})" if off_enable else ""))
+
+    # Trace each chain from its scan_in port along the scan inputs to its
+    # scan_out port, through any buffers that repair put in between.
+    print("chains", flush=True)
+    on_chain, faults, cache = {}, [], {}
+    for chain in range(9):
+        start = block.findBTerm(f"scan_in[{chain}]")
+        end = f"scan_out[{chain}]"
+        clock = "ring_clk" if chain == 8 else "clk"
+        if start is None or start.getNet() is None:
+            check(False, f"chain {chain}: scan_in port and net")
+            continue
+        net, length, previous = start.getNet(), 0, None
+        while True:
+            reached = scan_successors(net)
+            if len(reached) != 1:
+                faults.append(f"chain {chain} after {length} flops reaches {len(reached)} scan inputs or ports")
+                break
+            kind, item = reached[0]
+            if kind == "port":
+                if item != end:
+                    faults.append(f"chain {chain} ends on {item}")
+                break
+            name = item.getName()
+            if name in on_chain:
+                faults.append(f"{name} is on chains {on_chain[name]} and {chain}")
+                break
+            on_chain[name] = chain
+            if clock_port(item, cache) != clock:
+                faults.append(f"chain {chain}: {name} is not clocked from {clock}")
+            first = re.match(r"^(.*sync\\?/)meta(.*)$", previous) if previous else None
+            if first and name != f"{first.group(1)}q{first.group(2)}":
+                faults.append(f"chain {chain}: synchronizer stage {previous} is followed by {name}")
+            length += 1
+            previous = name
+            net = item.findITerm("QN").getNet()
+            if net is None:
+                faults.append(f"chain {chain}: {name} has no QN net")
+                break
+        check(length > 0, f"chain {chain} on {clock}, {length} flops, ends on {end}")
+    for fault in faults[:10]:
+        print(f"      {fault}")
+    check(not faults, f"{len(faults)} chain faults")
+    check(len(on_chain) == scan, f"{len(on_chain)} of {scan} scan flops on the chains")
 
     print(f"check_floorplan: {len(failures)} failed")
     sys.exit(1 if failures else 0)

@@ -8,7 +8,8 @@ export DESIGN_NAME = dgr
 export DESIGN_NICKNAME = dgr
 export PLATFORM = asap7
 export VERILOG_FILES = $(DGR_RTL)/dgr_pkg.sv $(filter-out %/dgr_pkg.sv,$(sort $(wildcard $(DGR_RTL)/*.sv)))
-export SDC_FILE = $(DGR_ROOT)/constraints/func.sdc
+export DGR_ROOT
+export SDC_FILE = $(DGR_ROOT)/constraints/flow.sdc
 export DGR_SDC = $(SDC_FILE)
 export DGR_FLOW = $(DGR_ROOT)/flow
 
@@ -37,7 +38,8 @@ export ABC_AREA = 0
 # floorplan
 export DGR_UTILIZATION = 0.48
 export DGR_ASPECT = 1.25
-export DGR_CORE_MARGIN = 2.16
+export DGR_CORE_MARGIN_X = 2.70
+export DGR_CORE_MARGIN_Y = 2.16
 export PRE_FLOORPLAN_TCL = $(DGR_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(DGR_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DGR_FLOW)/macros.tcl
@@ -54,6 +56,7 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DGR_FLOW)/stitch.tcl
 export POST_RESIZE_TCL = $(DGR_FLOW)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DGR_FLOW)/post_place.tcl
 export SETUP_SLACK_MARGIN = 0
@@ -63,3 +66,4 @@ export TNS_END_PERCENT = 100
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+include $(DGR_FLOW)/backend.mk
