@@ -140,3 +140,6 @@ ci: model
 	cat build/signoff/verify.log; \
 	echo "ci: flow exit $$flow, sign-off checks exit $$checks"; \
 	test $$flow -eq 0 && test $$checks -eq 0
+
+# hand-off views
+include flow/views.mk

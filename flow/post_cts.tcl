@@ -26,7 +26,7 @@ lassign [[$block findInst [lindex $roots 0]] getLocation] root_x root_y
 # the lead stays short of the SRAM's clock-to-output, which keeps the read
 # path's hold.
 set trunk [odb::dbInst_create $block $buffer_master sram_clock_trunk]
-set trunk_net [odb::dbNet_create $block sram_clock_trunk]
+set trunk_net [odb::dbNet_create $block sram_clock_root]
 $trunk_net setSigType CLOCK
 [$trunk findITerm A] connect $port_net
 [$trunk findITerm Y] connect $trunk_net

@@ -20,7 +20,7 @@ if { $scan_master == "NULL" || $tie_master == "NULL" || $scan_enable == "NULL" }
 }
 
 # tie every scan input low until the chains are stitched
-set tie [odb::dbInst_create $block $tie_master scan_tie]
+set tie [odb::dbInst_create $block $tie_master scan_tie_cell]
 set tie_net [odb::dbNet_create $block scan_tie]
 [$tie findITerm L] connect $tie_net
 
