@@ -122,7 +122,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 verify:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/verify
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/verify
 
 flow-ci:
 	$(MAKE) --no-print-directory place
@@ -133,7 +133,7 @@ flow-ci:
 # Run the bench and mutants beside the flow, each on its own share of the cores.
 ci: model
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/verify \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/verify \
 		> build/signoff/verify.log 2>&1 & verify=$$!; \
 	$(MAKE) --no-print-directory flow-ci; flow=$$?; \
 	wait $$verify; checks=$$?; \

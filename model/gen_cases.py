@@ -923,6 +923,163 @@ def build_drain_max(rng, window):
     return case, result
 
 
+# A settings copy between two groups that both depend on the settings
+COPY_BEAT = 40
+
+
+def copy_edge_settings():
+    first = Settings(share_min=4, drain_idle=16, cuts=(0x3000,) * LAYERS)
+    second = Settings(share_min=2, drain_idle=16, cuts=(0x2000,) * LAYERS)
+    return first, second
+
+
+def run_changes(case, changes):
+    lanes = [[(item.present, item.record()) for item in lane] for lane in case.lanes]
+    return model.Simulation(lanes, case.ready, case.settings, changes, case.window).run()
+
+
+def build_copy_edge(window, late):
+    # Both cases come from one seed, so that they differ only in the beat of the copy.
+    rng = random.Random(zlib.crc32(b"copy_edge"))
+    first, second = copy_edge_settings()
+    case = Case("copy_edge_late" if late else "copy_edge", first, window)
+    code = Code(1)
+    beats = 2 * COPY_BEAT
+    grid = [[fresh(rng, code, beat, random_mask(rng, 3, LAYERS), rng.randrange(0x40, 0x1800))
+             for lane in range(LANES)] for beat in range(beats)]
+
+    # each group near the copy holds a record between the cuts and two pairs of three stubs
+    for beat in range(COPY_BEAT - 4, COPY_BEAT + 4):
+        row = grid[beat]
+        row[0].chi = rng.randrange(0x2001, 0x3001)
+        row[3].copy_from(row[2], rng.sample(row[2].layers(), 3), rng.randrange(0x40, 0x1800))
+        earlier = grid[beat - 1][1]
+        row[1].copy_from(earlier, rng.sample(earlier.layers(), 3), rng.randrange(0x40, 0x1800))
+    layout(case, [item for row in grid for item in row])
+    case.ready = ready_words(2 * beats, rng, 0.1)
+
+    change = COPY_BEAT + 1 if late else COPY_BEAT
+    case.change = (change, second, 0)
+    result = case.run()
+    on_time = case.run(change_beat=COPY_BEAT)
+    one_late = case.run(change_beat=COPY_BEAT + 1)
+    require(on_time.accept_beats == one_late.accept_beats,
+            "copy_edge: the accept beats depend on the copy")
+    require(on_time.ports() != one_late.ports(), "copy_edge: the copy beat changes nothing")
+
+    # A copy at the O edge before the accept edge would give the group before it the old cut
+    # and the new share_min.
+    mixed = Settings(share_min=second.share_min, drain_idle=first.drain_idle, cuts=first.cuts)
+    for wrong in (run_changes(case, [(COPY_BEAT - 1, mixed), (COPY_BEAT, second)]),
+                  case.run(change_beat=COPY_BEAT - 1)):
+        require(wrong.ports() not in (on_time.ports(), one_late.ports()),
+                "copy_edge: an early or mixed copy looks like a correct one")
+    return case, result
+
+
+# Every bank evicts a survivor behind its send pointer in the top rows and picks it by
+# the lowest-waiting search.
+class PickWatchBank(model.Bank):
+    def __init__(self, index, log):
+        super().__init__(index, log)
+        self.before = 0
+        self.high_picks = []
+
+    def accept_edge(self, cycle, occupancy):
+        waiting = self.waiting
+        last = self.last
+        inflight = self.read_address is not None
+        load = super().accept_edge(cycle, occupancy)
+        if waiting and occupancy + inflight <= 1:
+            row = model.lowest(waiting)
+            behind = waiting >> (last + 1) == 0
+            if behind and row >= ROWS - 16 and self.before >> row & 1:
+                self.high_picks.append((cycle, row))
+        self.before = self.waiting
+        return load
+
+
+class PickWatchSimulation(model.Simulation):
+    def __init__(self, *arguments, **keywords):
+        super().__init__(*arguments, **keywords)
+        self.banks = [PickWatchBank(b, self.log) for b in range(model.BANKS)]
+
+    def run(self):
+        result = super().run()
+        result.high_picks = [bank.high_picks for bank in self.banks]
+        return result
+
+
+def build_pick_high(rng, window):
+    cut = 0x8000
+    settings = Settings(share_min=3, drain_idle=16, cuts=(cut,) * LAYERS)
+    case = Case("pick_high", settings, window)
+    code = Code(2)
+    fill = ROWS - 12
+    cycling = 300
+    grid = [[fresh(rng, code, beat, random_mask(rng, 3, LAYERS))
+             for lane in range(LANES)] for beat in range(fill + cycling)]
+
+    def play(rows, ready):
+        case.lanes = [[] for _ in range(LANES)]
+        layout(case, [item for row in rows for item in row])
+        case.ready = ready
+        return case.run(simulation=PickWatchSimulation)
+
+    def cut_row(beat):
+        return [fresh(rng, code, beat, random_mask(rng, 3, LAYERS), 0xFFFF) for _ in range(LANES)]
+
+    # fill every bank with the lanes stalled, then let the send pointer climb while
+    # each sent row is taken again at once
+    stalled = 2 * fill
+    result = play(grid, ready_words(stalled + 1, stalls=[(l, 0, stalled) for l in range(LANES)]))
+    used = set()
+    climbed = []
+    for cycle, cause, bank, row in result.events:
+        if cause == "allocate" and bank == 0:
+            if row in used and cycle > stalled and row >= ROWS - 15:
+                climbed.append(cycle)
+            used.add(row)
+    require(climbed, "pick_high: the send pointer never reached the top rows")
+    k = (climbed[0] - 1) // 2
+
+    # group k is cut, so its row comes free again and is taken below two later ones
+    for item in grid[k]:
+        item.chi = 0xFFFF
+    sweep = 2 * ROWS
+    result = play(grid[:k + 8] + [cut_row(beat) for beat in range(k + 8, k + 8 + sweep)],
+                  ready_words(stalled + 1, stalls=[(l, 0, stalled) for l in range(LANES)]))
+    k_row = [row for cycle, cause, bank, row in result.events
+             if cause == "allocate" and bank == 0 and cycle == 2 * k + 1][0]
+    again = [cycle for cycle, cause, bank, row in result.events
+             if cause == "allocate" and bank == 0 and cycle > 2 * k + 1 and row == k_row]
+    require(again and again[0] < 2 * (k + 8), "pick_high: the cut row was not taken again")
+    held = (again[0] - 1) // 2
+
+    # no survivor after the one that joins behind the held entry; cut records keep the drain off
+    rows = grid[:held + 2] + [cut_row(beat) for beat in range(held + 2, held + 2 + sweep)]
+    result = play(rows, ready_words(stalled + 1, stalls=[(l, 0, stalled) for l in range(LANES)]))
+    picks = [cycle for cycle, cause, bank, row in result.events
+             if cause == "pick" and 2 * held < cycle < 2 * (held + sweep)]
+    require(picks, "pick_high: no pick after the last survivor")
+    last_pick = max(picks)
+
+    # hold the lanes with the last two picks in the buffers, evict the held entry, then release
+    evict_beat = last_pick // 2 + 2
+    release = 2 * evict_beat + 4
+    stalls = [(l, 0, stalled) for l in range(LANES)] + [(l, last_pick + 1, release)
+                                                        for l in range(LANES)]
+    tail = evict_beat + 12
+    rows = rows[:evict_beat] + [[fresh(rng, code, evict_beat, random_mask(rng, 3, LAYERS))
+                                 for _ in range(LANES)]]
+    rows += [cut_row(beat) for beat in range(evict_beat + 1, tail)]
+    result = play(rows, ready_words(release + 1, stalls=stalls))
+    for bank, found in enumerate(result.high_picks):
+        require(any(cycle > release for cycle, _ in found),
+                f"pick_high: bank {bank} made no pick behind its pointer in the top rows")
+    return case, result
+
+
 # Files
 
 def hex_word(value, digits):
@@ -1035,6 +1192,9 @@ BUILDERS = [
     ("ring_traffic", build_ring_traffic),
     ("reset_before", lambda rng, w: build_reset(rng, w, "reset_before")),
     ("reset_after", lambda rng, w: build_reset(rng, w, "reset_after")),
+    ("copy_edge", lambda rng, w: build_copy_edge(w, False)),
+    ("copy_edge_late", lambda rng, w: build_copy_edge(w, True)),
+    ("pick_high", build_pick_high),
 ]
 
 

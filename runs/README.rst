@@ -20,3 +20,6 @@ with macros. Each row names its record.
        floating supply pins and misplaced macros, each seen to fail once.
    * - verify_1.rst
      - Testbench, mutants and model at W = 8, with the surviving mutants.
+   * - verify_2.rst
+     - Coverage at 100% of lines and branches, and three survivors of
+       verify_1 killed by new tests.

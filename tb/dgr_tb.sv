@@ -255,6 +255,12 @@ module dgr_tb;
   int lane_in [LANES][$];
   int lane_out [LANES][$];
 
+  // second expected stream of a case whose settings copy may come one beat later
+  bit late_on = 1'b0;
+  config_t cfg_late;
+  int n_late = 0;
+  int lane_late [LANES][$];
+
   function automatic int in_lane(int k);
     return int'(in_mem[k][335:328]);
   endfunction
@@ -338,11 +344,45 @@ module dgr_tb;
         fail($sformatf("%s: cut %0d out of range", path, i));
   endtask
 
+  // read out.hex of a case into out_mem from base on, and sort its records by lane
+  task automatic load_outputs(input string dir, input int base, input int count, input int last_cycle,
+                              input int stream);
+    int previous_cycle;
+    int previous_lane;
+    for (int k = base; k <= base + count; k++)
+      out_mem[k] = '1;
+    if (!file_exists({dir, "out.hex"}))
+      fail($sformatf("cannot open %sout.hex", dir));
+    else if (count > 0)
+      $readmemh({dir, "out.hex"}, out_mem, base);
+    if (out_mem[base + count] != '1)
+      fail($sformatf("%sout.hex has more than %0d words", dir, count));
+    previous_cycle = -1;
+    previous_lane = -1;
+    for (int k = base; k < base + count; k++) begin
+      if (out_mem[k] == '1) begin
+        fail($sformatf("%sout.hex has %0d words, config word 1 says %0d", dir, k - base, count));
+        break;
+      end
+      if (out_lane(k) >= LANES || out_cycle(k) > last_cycle || out_evict(k) > out_cycle(k)) begin
+        fail($sformatf("%sout.hex word %0d malformed: lane %0d transfer %0d evict %0d",
+                       dir, k - base, out_lane(k), out_cycle(k), out_evict(k)));
+        continue;
+      end
+      if (out_cycle(k) < previous_cycle || (out_cycle(k) == previous_cycle && out_lane(k) <= previous_lane))
+        fail($sformatf("%sout.hex word %0d out of order", dir, k - base));
+      previous_cycle = out_cycle(k);
+      previous_lane = out_lane(k);
+      if (stream == 0)
+        lane_out[out_lane(k)].push_back(k);
+      else
+        lane_late[out_lane(k)].push_back(k);
+    end
+  endtask
+
   // read every file of a case and sort its records by lane
   task automatic load_case(input string name);
     string dir;
-    int previous_cycle;
-    int previous_lane;
     dir = {"tests/cases/", name, "/"};
     case_name = name;
     load_config(name, cfg);
@@ -385,32 +425,8 @@ module dgr_tb;
     end
 
     // output records
-    for (int k = 0; k <= n_out; k++)
-      out_mem[k] = '1;
-    if (!file_exists({dir, "out.hex"}))
-      fail($sformatf("cannot open %sout.hex", dir));
-    else if (n_out > 0)
-      $readmemh({dir, "out.hex"}, out_mem);
-    if (out_mem[n_out] != '1)
-      fail($sformatf("%sout.hex has more than %0d words", dir, n_out));
-    previous_cycle = -1;
-    previous_lane = -1;
-    for (int k = 0; k < n_out; k++) begin
-      if (out_mem[k] == '1) begin
-        fail($sformatf("%sout.hex has %0d words, config word 1 says %0d", dir, k, n_out));
-        break;
-      end
-      if (out_lane(k) >= LANES || out_cycle(k) > int'(cfg[15]) || out_evict(k) > out_cycle(k)) begin
-        fail($sformatf("%sout.hex word %0d malformed: lane %0d transfer %0d evict %0d",
-                       dir, k, out_lane(k), out_cycle(k), out_evict(k)));
-        continue;
-      end
-      if (out_cycle(k) < previous_cycle || (out_cycle(k) == previous_cycle && out_lane(k) <= previous_lane))
-        fail($sformatf("%sout.hex word %0d out of order", dir, k));
-      previous_cycle = out_cycle(k);
-      previous_lane = out_lane(k);
-      lane_out[out_lane(k)].push_back(k);
-    end
+    late_on = 1'b0;
+    load_outputs(dir, 0, n_out, int'(cfg[15]), 0);
 
     // ready words
     for (int k = 0; k <= n_ready; k++)
@@ -427,6 +443,39 @@ module dgr_tb;
         break;
       end
     end
+  endtask
+
+  // load the stream of the same case with its settings copy one beat later
+  task automatic load_late(input string name);
+    string dir;
+    dir = {"tests/cases/", name, "/"};
+    load_config(name, cfg_late);
+    n_late = int'(cfg_late[1]);
+    for (int l = 0; l < LANES; l++)
+      lane_late[l].delete();
+    if (int'(cfg_late[0]) != n_in || 2 * n_in >= MAX_IN || n_out + n_late >= MAX_OUT) begin
+      fail($sformatf("%s: %0d records in and %0d out do not fit beside %s", name, cfg_late[0], n_late, case_name));
+      return;
+    end
+
+    // both streams must accept every record in the same beat
+    for (int k = n_in; k <= 2 * n_in; k++)
+      in_mem[k] = '1;
+    if (!file_exists({dir, "in.hex"}))
+      fail($sformatf("cannot open %sin.hex", dir));
+    else if (n_in > 0)
+      $readmemh({dir, "in.hex"}, in_mem, n_in);
+    for (int k = 0; k < n_in; k++) begin
+      if (in_mem[n_in + k] != in_mem[k]) begin
+        fail($sformatf("%sin.hex word %0d differs from %s", dir, k, case_name));
+        break;
+      end
+    end
+    for (int k = n_in; k <= 2 * n_in; k++)
+      in_mem[k] = '1;
+
+    load_outputs(dir, n_out, n_late, int'(cfg_late[15]), 1);
+    late_on = 1'b1;
   endtask
 
   function automatic real case_ns(config_t c);
@@ -669,6 +718,9 @@ module dgr_tb;
   bit accepted_now [LANES];
   int accepted_count [LANES];
   int out_ptr [LANES];
+  int late_ptr [LANES];
+  bit stream_alive [2];
+  bit streams_failed = 1'b0;
   int phase_in = 0;
   int phase_out = 0;
   int max_latency = -1;
@@ -706,6 +758,36 @@ module dgr_tb;
     return (cfg[17] != 0 || cfg[18] != 0) && c >= 2 * int'(cfg[17]) && c <= 2 * int'(cfg[18]) + 1;
   endfunction
 
+  // check a transfer against both expected streams of a case with a late copy
+  function automatic void check_streams(int c, int l, bit transfer);
+    for (int s = 0; s < 2; s++) begin
+      bit pending;
+      bit due;
+      bit agree;
+      int k;
+      pending = (s == 0) ? out_ptr[l] < lane_out[l].size() : late_ptr[l] < lane_late[l].size();
+      k = !pending ? 0 : (s == 0) ? lane_out[l][out_ptr[l]] : lane_late[l][late_ptr[l]];
+      due = pending && out_cycle(k) == c;
+      agree = transfer ? due && out_record(k) == lane_word(out_data, l) : !due;
+      if (!agree && stream_alive[s]) begin
+        stream_alive[s] = 1'b0;
+        $display("%s lane %0d cycle %0d: transfers leave the stream with the copy at beat %0d", case_name, l, c,
+                 s == 0 ? cfg[19] : cfg_late[19]);
+      end
+      if (transfer && pending) begin
+        if (s == 0)
+          out_ptr[l]++;
+        else
+          late_ptr[l]++;
+      end
+    end
+    if (!stream_alive[0] && !stream_alive[1] && !streams_failed) begin
+      streams_failed = 1'b1;
+      fail($sformatf("%s lane %0d cycle %0d: transfer %b of %h fits neither the copy at beat %0d nor at beat %0d",
+                     case_name, l, c, transfer, lane_word(out_data, l), cfg[19], cfg_late[19]));
+    end
+  endfunction
+
   // one cycle of the case, at the falling edge before edge c
   task automatic player_step(input int c);
     int k;
@@ -738,6 +820,10 @@ module dgr_tb;
       bit transfer;
       bit pending;
       transfer = out_valid[l] && out_ready[l];
+      if (late_on) begin
+        check_streams(c, l, transfer);
+        continue;
+      end
       pending = out_ptr[l] < lane_out[l].size();
       k = pending ? lane_out[l][out_ptr[l]] : 0;
       if (transfer) begin
@@ -769,7 +855,11 @@ module dgr_tb;
     bit aborted;
     waited = 0;
     last = int'(cfg[15]);
+    if (late_on && int'(cfg_late[15]) > last)
+      last = int'(cfg_late[15]);
     aborted = 1'b0;
+    stream_alive = '{1'b1, 1'b1};
+    streams_failed = 1'b0;
     case_errors = errors;
     printed = 0;
     idle_check = 1'b0;
@@ -782,6 +872,7 @@ module dgr_tb;
       accepted_now[l] = 1'b0;
       accepted_count[l] = 0;
       out_ptr[l] = 0;
+      late_ptr[l] = 0;
     end
 
     if (start == START_RESET) begin
@@ -858,10 +949,16 @@ module dgr_tb;
       if (accepted_count[l] != lane_in[l].size())
         fail($sformatf("%s lane %0d: %0d of %0d records accepted by cycle %0d", case_name, l,
                        accepted_count[l], lane_in[l].size(), last));
-      if (out_ptr[l] != lane_out[l].size())
+      if (!late_on && out_ptr[l] != lane_out[l].size())
         fail($sformatf("%s lane %0d: %0d of %0d records sent by cycle %0d", case_name, l,
                        out_ptr[l], lane_out[l].size(), last));
+      if (late_on && stream_alive[0] && out_ptr[l] != lane_out[l].size())
+        stream_alive[0] = 1'b0;
+      if (late_on && stream_alive[1] && late_ptr[l] != lane_late[l].size())
+        stream_alive[1] = 1'b0;
     end
+    if (late_on && !streams_failed && !stream_alive[0] && !stream_alive[1])
+      fail($sformatf("%s: neither expected stream was sent in full by cycle %0d", case_name, last));
   endtask
 
   // read the counters after a case; shift the next settings in on the way
@@ -869,6 +966,8 @@ module dgr_tb;
     chain_t seen;
     counts_t want;
     want = config_counts(cfg);
+    if (late_on && !stream_alive[0])
+      want = config_counts(cfg_late);
     ring_align();
     ring_read(next, seen);
     check_readback({case_name, " counters"}, seen, shadow_expected, want);
@@ -1012,6 +1111,8 @@ module dgr_tb;
     end
   endtask
 
+  bit copy_edge_ahead_of_o = 1'b0;
+
   task automatic run_ring();
     config_t c;
     settings_t first;
@@ -1023,8 +1124,10 @@ module dgr_tb;
     counts_t counts;
     logic [237:0] bits;
     bit preloaded;
+    config_t copy;
     load_config("ring_traffic", c);
-    arm_watchdog(case_ns(c) + 24.0 * RING_OP_NS + 1000.0);
+    load_config("copy_edge", copy);
+    arm_watchdog(case_ns(c) + 24.0 * RING_OP_NS + 1000.0 + 2.0 * (case_ns(copy) + 4.0 * RING_OP_NS));
     power_on();
     load_case("ring_traffic");
     first = settings_from(cfg, 3);
@@ -1157,6 +1260,87 @@ module dgr_tb;
     check_readback("ring capture while one is outstanding", seen, shadow_expected, counts);
     ring_read('0, seen);
     check_readback("ring capture after the ignored one", seen, shadow_expected, counts);
+
+    // settings copy with the synchronized toggle ahead of an E edge, then ahead of an O edge
+    copy_edge_ahead_of_o = 1'b0;
+    for (int shift = 0; shift < 2; shift++)
+      copy_edge_trial(shift);
+    if (!copy_edge_ahead_of_o)
+      fail("copy_edge: no trial had the synchronized update toggle ahead of an O edge");
+  endtask
+
+  // Play copy_edge with one update whose copy belongs at E(x). The late stream allows the copy at
+  // E(x+1), as the synchronizer can give in silicon.
+  task automatic copy_edge_trial(input int shift);
+    settings_t first;
+    settings_t second;
+    chain_t seen;
+    real accept_edge;
+    real update_edge;
+    real copy_edge;
+    real start;
+    int x;
+    int parity;
+    string edge_kind;
+    load_case("copy_edge");
+    load_late("copy_edge_late");
+    first = settings_from(cfg, 3);
+    second = settings_from(cfg, 20);
+    x = int'(cfg[19]);
+    if (cfg_late[19] != cfg[19] + 1 || settings_from(cfg_late, 20) != second)
+      fail("copy_edge_late: its copy is not one beat after that of copy_edge");
+
+    // old settings in the shadow, new ones waiting in the chain
+    ring_write(first);
+    ring_shift_chain(chain_t'(second), seen);
+    ring_idle(2);
+
+    // one more reset cycle moves the beat phase by one edge against the ring edges
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (main_reset_cycles() + shift)
+      @(negedge clk);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    wait_ready(BOUND_RELOAD);
+    accept_edge = $realtime + period_ns / 2.0;
+
+    // copy at the first E edge from c+2 on, where c is the first clk edge after the update
+    update_edge = next_ring_posedge($realtime + 2.0 * real'(x) * period_ns + 12.0 * period_ns);
+    copy_edge = ($floor((update_edge - period_ns / 2.0) / period_ns) + 3.0) * period_ns + period_ns / 2.0;
+    parity = int'($floor((copy_edge - accept_edge) / period_ns + 0.5)) % 2;
+    if (parity != 0) begin
+      copy_edge += period_ns;
+      copy_edge_ahead_of_o = 1'b1;
+    end
+    start = copy_edge - 2.0 * real'(x) * period_ns;
+    edge_kind = (parity != 0) ? "O" : "E";
+    $display("copy_edge: ring_update at %0.3f ns, synchronized toggle ahead of an %s edge, copy due at E(%0d)",
+             update_edge, edge_kind, x);
+    if (start - 3.25 * period_ns <= $realtime)
+      fail("copy_edge: the case cannot start early enough for the update");
+
+    fork
+      begin
+        #(start - 3.25 * period_ns - $realtime);
+        play_case(START_FREE, -1, BOUND_NONE);
+      end
+      begin
+        ring_align();
+        while (next_ring_posedge($realtime) < update_edge - 1.0e-3)
+          ring_idle(1);
+        ring_step(1'b0, 1'b0, 1'b1, 1'b0);
+        shadow_expected = second;
+      end
+    join
+    if (cycle0_time < start - 1.0e-3 || cycle0_time > start + 1.0e-3)
+      fail($sformatf("copy_edge: cycle 0 at %0.3f ns, expected %0.3f ns", cycle0_time, start));
+    if (stream_alive[0] && stream_alive[1])
+      $display("copy_edge: transfers fit the copy at beat %0d and at beat %0d", x, x + 1);
+    else if (stream_alive[0] || stream_alive[1])
+      $display("copy_edge: transfers fit the copy at beat %0d", stream_alive[0] ? x : x + 1);
+    final_check(chain_t'(first));
+    late_on = 1'b0;
   endtask
 
   // ring update trial around a main release; the update is sampled at ring edge (4 + offset)
@@ -1426,7 +1610,7 @@ module dgr_tb;
     load_config("reset_after", c);
     if (settings_from(c, 3) != DEFAULTS)
       fail("reset_after is not made with the default settings");
-    expected = 1000.0;
+    expected = 1000.0 + 4.0 * RING_OP_NS;
     for (int it = 0; it < 8; it++)
       expected += case_ns(c) + 1800.0 * period_ns + RING_OP_NS + 200.0;
     arm_watchdog(expected);
@@ -1501,6 +1685,30 @@ module dgr_tb;
     // the main domain leaves reset and raises in_ready again
     main_reset();
     wait_ready(BOUND_NONE);
+
+    // a pulse over one accept edge, then over one O edge, keeps in_ready low until a settings copy
+    for (int kind = 0; kind < 2; kind++) begin
+      string edge_kind;
+      edge_kind = (kind == 0) ? "accept" : "O";
+      wait_ready(BOUND_NONE);
+      if (kind == 1)
+        @(negedge clk);
+      rst_n = 1'b0;
+      @(negedge clk);
+      rst_n = 1'b1;
+      release_time = $realtime;
+      for (int i = 1; i <= 8; i++) begin
+        @(negedge clk);
+        if (in_ready != 4'b0)
+          fail($sformatf("test_mode: in_ready %b at F+%0d after a pulse over one %s edge, expected 0000",
+                         in_ready, i, edge_kind));
+      end
+
+      // The ring can miss a reload toggle this short, so an update makes sure of the copy.
+      ring_write(shadow_expected);
+      wait_ready(BOUND_NONE);
+      $display("test_mode: in_ready back after a pulse over one %s edge", edge_kind);
+    end
     test_mode = 1'b0;
 
     // back to a reset made through the synchronizers
@@ -1574,7 +1782,7 @@ module dgr_tb;
     end
     case (test)
       "workload": run_workload();
-      "stalls": run_list('{"stalls", "full_two", "stall_each"});
+      "stalls": run_list('{"stalls", "full_two", "stall_each", "pick_high"});
       // drain_off leaves survivors in the window, so it goes last
       "drain": run_list('{"drain", "drain_stall", "drain_one", "drain_max", "drain_off"});
       "ring": run_ring();
