@@ -548,10 +548,33 @@ Modes and scan
 
 The design has full scan with nine chains, eight on clk (scan_in and
 scan_out bits 0 to 7) and one on ring_clk (bit 8). The flow replaces the
-flops with SDFHx1_ASAP7_75t_R and stitches the chains. SDFHx1 has only a QN
-output, so each chain inverts the data at every flop, and the test program
-must account for the parity of each chain. The scan ports stand in the RTL,
-with scan_out tied to 0 until the chains are stitched.
+flops with SDFHx1_ASAP7_75t_R after synthesis and stitches the chains after
+global placement. The clk flops are cut into eight strips of equal count from
+west to east, and each chain runs north up the west half of its strip and
+back down the east half, in bands of 12 flops, so that it starts and ends near
+the south edge. The ring_clk flops form chain 8 in the same way. Each
+synchronizer's first stage is followed on its chain by its own second stage,
+so that the first stage feeds nothing but the next stage. The flow writes the
+chain order to ``scan_chains.tsv`` beside its results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Clock
+     - Length
+   * - 0 to 7
+     - clk
+     - 1,032 to 1,035 flops (8,264 in all)
+   * - 8
+     - ring_clk
+     - 355 flops
+
+SDFHx1 has only a QN output, so each chain inverts the data at every flop.
+After n shift cycles scan_out gives the bit shifted in n cycles earlier,
+inverted when the chain length is odd. The scan ports stand in the RTL, with
+scan_out tied to 0 until the chains are stitched.
 
 test_mode at 1 bypasses both reset synchronizers and passes the reset pins
 straight through. Each clock gate is an ICGx1_ASAP7_75t_R behind ``dgr_icg``,
@@ -634,21 +657,32 @@ Clocking
 ========
 
 clk enters at the south edge. Its tree aims at under 400 ps of insertion
-(about 370 ps with RVT buffers) and under 30 ps of skew between registers.
-The SRAM clock pins hang on a branch tapped ahead of the registers that drive
-the SRAM inputs, and the branch ends in a buffer within about 20 um of the
-pins, which keeps their slew under 60 ps. At FF the SRAM clock must lead
-those registers by at least 10 ps at the pin. The macro needs 50 ps of hold,
-and with the 8 ps hold uncertainty the register's clock-to-Q and wire must
-then cover 48 ps. An SDFHx1 gives about 43 ps into 3 fF at FF, so the margin
-is small, and the clock-tree stage must report the lead and the hold slack at
-the SRAM pins. At SS the lead is taken from the register-to-macro paths,
-which are short and have several hundred ps to spare.
+and under 30 ps of skew between registers. The tree builder clocks the 23
+clock gates from one tree and the ungated registers from another, and it
+balances the two with delay buffers at the root. Clock buffers are
+BUFx12_ASAP7_75t_L, and their wires are estimated on M5.
 
-ring_clk drives a small tree for the ring logic at the south edge. Flops and
-clock buffers are RVT, and logic is LVT. SLVT is used only where repair needs
-it on the prune loop, and SLVT cells must stay at or below 25% of the
-instances.
+The SRAM clock pins are taken off the clk net before the tree is built and
+join a branch of their own after it: a trunk buffer on the clk port beside
+the root, and one buffer in each bank's pin channel about 3 um south of the
+macros, which drives the two clock pins of that bank. The SRAMs then clock
+well ahead of the registers. The macro needs 50 ps of hold on its inputs, and
+the lead covers it without hold buffers in the pin channels. The lead must
+stay below the macro's clock-to-output of 218 ps (196 ps with the early
+derate), less the register's hold time and uncertainty, to keep the hold of
+the read path to the output buffers. At FF the lead must also be at least
+10 ps. The clock-tree stage prints the lead of every SRAM clock pin at each
+corner.
+
+ring_clk drives a small tree for the ring logic at the south edge. Flops are
+RVT, clock buffers LVT, and logic LVT. SLVT is used only where repair needs
+it, and SLVT cells must stay at or below 25% of the instances.
+
+In the func mode the sign-off constraints hold scan_en and test_mode at 0 by
+case analysis, and the shift mode holds both at 1. The flow reads
+``constraints/flow.sdc``, which frees scan_en and bounds it to half a test
+period, so that one pass sizes and repairs the shift paths too, including
+their hold at FF.
 
 Timing budgets
 ==============
