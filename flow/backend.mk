@@ -7,12 +7,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # routing
-
-# Skip the repair after global routing. In two trials its slew repair added
-# about 1,000 buffers and the hold repair that followed then met 1,500 to 1,900
-# new violations and stalled at -130 ps, where a global-route timing of the
-# tree without that repair had the SRAM read paths 107 ps clear.
-export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(DGR_FLOW)/pre_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(DGR_FLOW)/pre_route.tcl
 

@@ -44,7 +44,10 @@ export PRE_FLOORPLAN_TCL = $(DGR_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(DGR_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DGR_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 1.5 1.5
-export MACRO_ROWS_HALO_X = 1.5
+# Cut the rows 5 um either side of each macro, which leaves none in the 10 um
+# pin channels or the 3 um gaps between banks. Cells placed there put clock
+# leaves behind the macros, and their wires took up to 130 ps of detour.
+export MACRO_ROWS_HALO_X = 5.0
 export MACRO_ROWS_HALO_Y = 1.5
 export PDN_TCL = $(DGR_FLOW)/pdn.tcl
 
