@@ -589,29 +589,26 @@ Floorplan
 
 The outline is a rectangle of 1.25 to 1 (width to height), sized for a 48%
 starting utilization. The utilization counts standard cells, scan flops
-included, and macros over the core. The figures below are planned. At RTL
-freeze the measured synthesis area replaces the cell area, the outline is
-fixed from it, and the macro positions follow the final width.
+included, and macros over the core. The outline was fixed at RTL freeze from
+the measured area of the scan netlist (``flow/outline.tcl``), and it joins the
+specification's limits from then on. The core margins are 2.70 um east and
+west and 2.16 um north and south, in the same ratio as the outline, so that
+the die is 1.25 to 1 as well.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Planned figure
-   * - 9,300 flops as SDFHx1 (0.3645 um2 each)
-     - 3,390 um2
-   * - about 41,700 other cells, near 0.09 um2 each because the xp cells
-       are barred and the smallest two-input cell is 0.087 um2
-     - 3,800 um2
-   * - standard cells
-     - about 7,200 um2
+     - Figure at RTL freeze
+   * - standard cells of the scan netlist, 8,619 flops as SDFHx1 included
+     - 7,754.9 um2
    * - eight macros of 16.72 x 84 um
-     - 11,236 um2
-   * - core at 48% (18,436 um2 / 0.48)
-     - 38,400 um2
-   * - height (square root of 38,400 / 1.25) and width
-     - 175 um and 219 um
+     - 11,235.8 um2
+   * - core at 48% (18,990.7 um2 / 0.48), on the row and site grid
+     - 222.48 x 177.93 um (39,585.9 um2, 47.97%)
+   * - die
+     - 227.88 x 182.25 um (41,531.1 um2)
 
 The eight macros stand in one row along the north edge, banks 0 to 3 from
 west to east. A macro has all its pins on one edge, with rd_out at one end,
@@ -620,10 +617,13 @@ two macros of a bank face each other across a pin channel of about 10 um.
 The west macro (macro 0) is placed R180 and the east macro (macro 1) MX, so
 that clk, ce, we and addr face the logic to the south, wd_in runs up the
 middle of the channel, and rd_out sits at the far end. The banks stand back
-to back about 3 um apart. The row is about 183 um wide (8 x 16.72 + 4 x 10 +
-3 x 3) and leaves about 18 um at each end. The macros block M1 to M4, so M5
-to M7 run over them. The channel width is set at the first placement from the
-congestion map and the hold buffers that the channel must hold.
+to back about 3 um apart. The row is 182.76 um wide (8 x 16.72 + 4 x 10 +
+3 x 3) and leaves 19.9 um of core at each end. The macros block M1 to M4, so M5
+to M7 run over them. The pin channels and the gaps between banks hold no
+rows: the rows stop 5 um from each macro's side, so the channels carry wires
+alone. The SRAM clock lead gives the macro inputs their hold time, so no hold
+buffers are needed there, and cells in a channel would put clock leaves
+behind the macros.
 
 The bank controllers sit under their channels. The window columns and the
 prune array fill the middle of the logic area below the macro row. The prune

@@ -8,6 +8,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(DGR_FLOW)/pre_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DGR_FLOW)/post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(DGR_FLOW)/pre_route.tcl
 
 # Fill with plain filler cells alone. Decap cells carry M1 shapes, and put in
