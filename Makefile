@@ -143,3 +143,6 @@ ci: model
 
 # hand-off views
 include flow/views.mk
+
+# own sign-off checks
+include checks/checks.mk

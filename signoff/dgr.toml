@@ -1,6 +1,6 @@
 # dgr sign-off configuration
 
-include = "signoff/dgr.limits.toml"
+include = ["signoff/dgr.limits.toml", "signoff/checks.toml"]
 design = "design.json"
 patience = 3
 
