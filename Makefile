@@ -78,10 +78,13 @@ check-floorplan:
 	openroad -python -no_splash -exit flow/check_floorplan.py --config flow/config.mk \
 		--start $(RESULTS)/2_1_floorplan.odb --odb $(RESULTS)/3_place.odb
 
+# Picture of a stage's layout, by default the final one.
+IMAGE_STAGE ?= 6_final
+
 image:
-	DGR_ODB=$(CURDIR)/$(RESULTS)/3_place.odb DGR_DEF=$(CURDIR)/$(BUILD)/placed.def \
+	DGR_ODB=$(CURDIR)/$(RESULTS)/$(IMAGE_STAGE).odb DGR_DEF=$(CURDIR)/$(BUILD)/$(IMAGE_STAGE).def \
 		openroad -no_splash -exit flow/image.tcl
-	DGR_DEF=$(CURDIR)/$(BUILD)/placed.def DGR_IMAGE=$(CURDIR)/$(BUILD)/placed.png FLOW_HOME=$(FLOW_HOME) \
+	DGR_DEF=$(CURDIR)/$(BUILD)/$(IMAGE_STAGE).def DGR_IMAGE=$(CURDIR)/$(BUILD)/$(IMAGE_STAGE).png FLOW_HOME=$(FLOW_HOME) \
 		klayout -zz -r flow/image.py
 
 clean-flow:

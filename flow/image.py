@@ -1,4 +1,4 @@
-# placed layout picture, run by klayout -zz
+# layout picture, run by klayout -zz
 
 import os
 

@@ -3,3 +3,9 @@ synth_w16,58398fb-draft,16,synthesis,,,,,,70205,,runs/synth_w16.rst
 place_w16,58398fb-draft,16,placement,4.3,0,-12.6,not run,not run,70205,21768,runs/synth_w16.rst
 place_1,361832a,8,placement,49.7,0,-12.8,not run,not run,53427,19650,runs/place_1.rst
 place_2,361832a,8,placement,49.7,0,-12.8,not run,not run,53427,19650,runs/place_2.rst
+route_1,b9d7fa3,8,global route (failed),-25.9,,-129.9,0,not run,53427,,runs/route_1.rst
+route_2,30e468a,8,global route (stopped),1.4,0,-128.9,0,not run,53427,,runs/route_1.rst
+route_3,9ae9072,8,detailed route (stopped),-278.8,-2657.1,,0,not run,53427,,runs/route_2.rst
+route_4,1dee868,8,global route (failed),-97.7,-97.7,,0,not run,53427,,runs/route_2.rst
+route_5,c4677ba,8,global route (failed),-97.7,-97.7,,0,not run,53427,,runs/route_2.rst
+route_6,c4677ba-draft,8,global route (stopped),-18.0,-18.0,-23.1,0,not run,53427,,runs/route_2.rst
