@@ -23,3 +23,10 @@ with macros. Each row names its record.
    * - verify_2.rst
      - Coverage at 100% of lines and branches, and three survivors of
        verify_1 killed by new tests.
+   * - route_1.rst
+     - Scan stitching and the clock tree with its SRAM branch (runs
+       route_1 and route_2), and the stalled hold repair on the global
+       routes.
+   * - route_2.rst
+     - Rows out of the pin channels, the repair hook after global routing
+       and its legalizer reach (runs route_3 to route_7).
