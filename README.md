@@ -14,7 +14,10 @@ settings and the counters. It is one flat block on ASAP7 at 800 MHz.
 The block is not signed off. Run route_7 took the frozen RTL through scan
 stitching, the clock tree and global routing, and was in detailed routing
 when this was written. No whole sign-off run of a routed block has been
-made yet, so `signoff/pending` lists nothing.
+made yet. The checks that judge the netlist, the placement and the bench
+passed on route_7's database after global routing, and the project's own
+checks that need no parasitics ran there too (record `runs/signoff_0.rst`).
+`signoff/pending` lists the one own check that failed.
 
 ## RTL freeze
 
@@ -45,8 +48,11 @@ and it joins the specification's limits.
 | Window depth | 8 to 24 | 8 | synth_w16 | 361832a |
 | Size | about 50,000 cells | 53,427 synthesized | place_2 | 78d6bad |
 | Outline | 1.25 to 1 from 48% starting utilization | core 222.48 x 177.93 um at 47.97%, die 227.88 x 182.25 um, both 1.25 to 1 | route_7 | 0c89316 |
-| Scan | full scan, 9 chains | 8 chains of 1,032 to 1,035 flops on clk, 355 on ring_clk, traced port to port | route_7 | 0c89316 |
+| Scan | full scan, 9 chains | 8 chains of 1,032 to 1,036 flops on clk, 355 on ring_clk; all nine shift in simulation of the netlist | route_7 (global routes) | 0c89316 |
 | Signal layers | M1 to M7, power on M8 and M9 | global routes on M2 to M7, 0 overflow (24.3% of tracks) | route_7 | 0c89316 |
+| SLVT share | at most 25% of instances | 0.41% of 61,661 logic cells | route_7 (global routes) | 0c89316 |
+| Equivalence, gate simulation, crossings | signoff's function and logic checks | equiv, rtl, gatesim, crossings and structure pass | route_7 (global routes) | 0c89316 |
+| Reset in four-state simulation | no control output unknown after reset | 1,044 unknown samples (scan_out, and in_ready before the first settings copy) | route_7 (global routes) | 0c89316 |
 | Static IR drop | at most 3% per rail | not run | | |
 | Coverage | 90% of lines and branches | 100% and 100% | verify_2 | 93f9cf2 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | verify_2 | 93f9cf2 |
@@ -116,6 +122,9 @@ hours on eight cores.
 - Hold after global routing: the repair on the global routes stalled, so the
   hold left after the tree goes to sign-off, and an ECO on the routed
   database is the next step.
+- check-xprop fails: scan_out shows an unreset data register in
+  functional mode, and in_ready is unknown in four-state simulation until
+  the first settings copy (runs/signoff_0.rst).
 - Clock insertion is at the aim of 400 ps, and skew between registers has
   not been measured on a routed block.
 - Three mutants survive, each read as unreachable but not proved
