@@ -78,14 +78,16 @@ check-floorplan:
 	openroad -python -no_splash -exit flow/check_floorplan.py --config flow/config.mk \
 		--start $(RESULTS)/2_1_floorplan.odb --odb $(RESULTS)/3_place.odb
 
-# Picture of a stage's layout, by default the final one.
+# Picture of a stage's layout, by default the final one. The cell outlines are
+# hidden, since the filler cells would cover the wires with them.
 IMAGE_STAGE ?= 6_final
+IMAGE_HIDE ?= OUTLINE
 
 image:
 	DGR_ODB=$(CURDIR)/$(RESULTS)/$(IMAGE_STAGE).odb DGR_DEF=$(CURDIR)/$(BUILD)/$(IMAGE_STAGE).def \
 		openroad -no_splash -exit flow/image.tcl
 	DGR_DEF=$(CURDIR)/$(BUILD)/$(IMAGE_STAGE).def DGR_IMAGE=$(CURDIR)/$(BUILD)/$(IMAGE_STAGE).png FLOW_HOME=$(FLOW_HOME) \
-		klayout -zz -r flow/image.py
+		DGR_IMAGE_HIDE='$(IMAGE_HIDE)' klayout -zz -r flow/image.py
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps

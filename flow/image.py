@@ -24,6 +24,17 @@ view.set_config("grid-visible", "false")
 index = view.load_layout(os.environ["DGR_DEF"], options, True)
 view.max_hier()
 view.zoom_fit()
+
+# hide the layers named in DGR_IMAGE_HIDE
+hidden = os.environ.get("DGR_IMAGE_HIDE", "").split()
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.source_name in hidden or properties.name in hidden or \
+            any(properties.source.startswith(name + " ") or properties.source.startswith(name + ".") for name in hidden):
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    layer.next()
 width = int(os.environ.get("DGR_IMAGE_WIDTH", "800"))
 view.save_image(os.environ["DGR_IMAGE"], width, width * 13 // 16)
 print("image: " + os.environ["DGR_IMAGE"])
