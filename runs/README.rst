@@ -30,3 +30,8 @@ with macros. Each row names its record.
    * - route_2.rst
      - Rows out of the pin channels, the repair hook after global routing
        and its legalizer reach (runs route_3 to route_7).
+   * - signoff_0.rst
+     - Function and logic checks and the own checks on the netlist after
+       global routing of route_7.
+   * - signoff_1.rst
+     - The whole sign-off run of the routed route_7, with every miss.

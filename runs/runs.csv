@@ -9,4 +9,4 @@ route_3,9ae9072,8,detailed route (stopped),-278.8,-2657.1,,0,not run,53427,,runs
 route_4,1dee868,8,global route (failed),-97.7,-97.7,,0,not run,53427,,runs/route_2.rst
 route_5,c4677ba,8,global route (failed),-97.7,-97.7,,0,not run,53427,,runs/route_2.rst
 route_6,c4677ba-draft,8,global route (stopped),-18.0,-18.0,-23.1,0,not run,53427,,runs/route_2.rst
-route_7,0c89316,8,detailed route (running),-18.0,-18.0,,0,not run,53427,19881,runs/route_2.rst
+route_7,0c89316,8,GDS and whole sign-off,-12.2,-12.2,-44.2,0,0,53427,19881,runs/signoff_1.rst

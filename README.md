@@ -9,15 +9,12 @@ stubs and every candidate above its layer's chi-square cut, keeps the full
 the next layer's engines. A serial register ring on its own clock holds the
 settings and the counters. It is one flat block on ASAP7 at 800 MHz.
 
-![Layout after global routing, run route_7](runs/route_7_grt.png)
+![Routed layout, run route_7](runs/route_7.png)
 
-The block is not signed off. Run route_7 took the frozen RTL through scan
-stitching, the clock tree and global routing, and was in detailed routing
-when this was written. No whole sign-off run of a routed block has been
-made yet. The checks that judge the netlist, the placement and the bench
-passed on route_7's database after global routing, and the project's own
-checks that need no parasitics ran there too (record `runs/signoff_0.rst`).
-`signoff/pending` lists the one own check that failed.
+The block is not signed off. Run route_7 is routed to GDS and judged by a
+whole sign-off run, which failed on slack, electrical, IR drop and one
+planted fault, and every miss stands in `signoff/pending` with its figure
+(record `runs/signoff_1.rst`, figures in `runs/signoff.csv`).
 
 ## RTL freeze
 
@@ -38,24 +35,22 @@ and it joins the specification's limits.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | setup WNS -18.0 ps on one clock-gate enable, on global routes | route_7 | 0c89316 |
-| Hold at FF | 8 ps uncertainty | met with 10 ps margin after the tree (5,127 buffers); about 1,160 endpoints down to -28 ps on global routes | route_6 | c4677ba |
-| Clock insertion | under 400 ps at SS | 381 to 399 ps register mean, placement estimate | route_2, route_7 | 0c89316 |
-| SRAM clock lead at FF | at least 10 ps | 77 to 100 ps, placement estimate | route_1, route_2 | 30e468a |
-| Throughput in | 1.6 Gsps | 1.6 Gsps | bench test=workload | 93f9cf2 |
-| Throughput out | 1.6 Gsps | 1.6 Gsps | bench test=workload | 93f9cf2 |
-| Eviction to output | at most 5 cycles | 4 cycles | bench test=workload | 93f9cf2 |
+| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | setup -12.2 ps on one clock-gate enable, all other endpoints met | route_7 | 0c89316 |
+| Prune loop group | met at SS, no exception | +302.5 ps, no exception touches it | route_7 | 0c89316 |
+| Hold | 8 ps uncertainty, SS to FF | -44.2 ps at SS (263 endpoints), -33.0 ps at FF (183) | route_7 | 0c89316 |
+| Clock tree | insertion under 400 ps, 30 ps of skew (aims) | 444.3 ps latest, 356.7 ps mean, 98.5 ps spread at SS | route_7 | 0c89316 |
+| SRAM clock lead at FF | at least 10 ps | 51.8 to 88.3 ps; SRAM clock slew 45.1 ps at TT | route_7 | 0c89316 |
+| Throughput in and out | 1.6 Gsps | 1.6 Gsps and 1.6 Gsps | route_7 sign-off | 93f9cf2 |
+| Eviction to output | at most 5 cycles | 4 cycles | route_7 sign-off | 93f9cf2 |
 | Window depth | 8 to 24 | 8 | synth_w16 | 361832a |
-| Size | about 50,000 cells | 53,427 synthesized | place_2 | 78d6bad |
-| Outline | 1.25 to 1 from 48% starting utilization | core 222.48 x 177.93 um at 47.97%, die 227.88 x 182.25 um, both 1.25 to 1 | route_7 | 0c89316 |
-| Scan | full scan, 9 chains | 8 chains of 1,032 to 1,036 flops on clk, 355 on ring_clk; all nine shift in simulation of the netlist | route_7 (global routes) | 0c89316 |
-| Signal layers | M1 to M7, power on M8 and M9 | global routes on M2 to M7, 0 overflow (24.3% of tracks) | route_7 | 0c89316 |
-| SLVT share | at most 25% of instances | 0.41% of 61,661 logic cells | route_7 (global routes) | 0c89316 |
-| Equivalence, gate simulation, crossings | signoff's function and logic checks | equiv, rtl, gatesim, crossings and structure pass | route_7 (global routes) | 0c89316 |
-| Reset in four-state simulation | no control output unknown after reset | 1,044 unknown samples (scan_out, and in_ready before the first settings copy) | route_7 (global routes) | 0c89316 |
-| Static IR drop | at most 3% per rail | not run | | |
-| Coverage | 90% of lines and branches | 100% and 100% | verify_2 | 93f9cf2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | verify_2 | 93f9cf2 |
+| Size | about 50,000 cells | 53,420 synthesized, 48,999 logic cells | route_7 | 0c89316 |
+| Outline | 1.25 to 1 from 48% starting utilization | die 227.88 x 182.25 um, core 222.48 x 177.93 um, both 1.2504 to 1 | route_7 | 0c89316 |
+| Scan | full scan, 9 chains | 8 chains of 1,032 to 1,036 flops and 355 on ring_clk, all shift in simulation | route_7 | 0c89316 |
+| Layers | signals M1 to M7, power on M8 and M9 | routing check passes, 0 router markers; DRC and LVS pass | route_7 | 0c89316 |
+| Static IR drop | at most 3% per rail | VSS 9.21%, VDD within 3% | route_7 | 0c89316 |
+| SLVT share | at most 25% of instances | 0.41% | route_7 | 0c89316 |
+| Reset in four-state simulation | no control output unknown | 1,044 unknown samples | route_7 | 0c89316 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 18 of 20 | route_7 sign-off | 93f9cf2 |
 
 The block is flat, so the timing of the sign-off run is already flat timing,
 and no script of the project's own times it across a hierarchy.
@@ -114,18 +109,18 @@ hours on eight cores.
 
 ## Open items
 
-- Detailed routing, fill, GDS, the views and the whole sign-off run of the
-  routed block. The flow reaches GDS by `make gds`; route_7 was in detailed
-  routing.
-- Setup at one clock gate: `store[0].lane_out/main_gate` misses its enable
-  check by 18 ps on global routes (runs/route_2.rst).
-- Hold after global routing: the repair on the global routes stalled, so the
-  hold left after the tree goes to sign-off, and an ECO on the routed
+`signoff/pending` holds each miss of run route_7. In short:
+
+- Hold after routing (-44.2 ps at SS, -33.0 ps at FF) and 92 slew faults:
+  the repair on the global routes stalled, and an ECO on the routed
   database is the next step.
-- check-xprop fails: scan_out shows an unreset data register in
-  functional mode, and in_ready is unknown in four-state simulation until
-  the first settings copy (runs/signoff_0.rst).
-- Clock insertion is at the aim of 400 ps, and skew between registers has
-  not been measured on a routed block.
+- Setup -12.2 ps at the clock gate of lane 0's output registers, whose
+  enable comes from out_ready.
+- VSS drop 9.21%: the bump plan in `signoff/dgr.toml` feeds the macro row
+  only from below.
+- scan_in[7] and scan_in[8] have no input buffer.
+- check-xprop fails: scan_out shows an unreset data register, and in_ready
+  is unknown in four-state simulation until the first settings copy.
+- The clock tree misses its aims (444 ps insertion, 98.5 ps spread).
 - Three mutants survive, each read as unreachable but not proved
   (runs/verify_2.rst).
