@@ -63,10 +63,13 @@ edges, with every flop and SRAM word unknown at the start::
 
 scan_out shows the last flop of each chain, which is a data register without
 a reset, so it stays unknown in functional mode until the chain is shifted.
-in_ready is unknown from 27.5 ns until 120 ns, after the release and before
-the first settings copy. Whether that is the gate-level simulation's
-pessimism on an unknown settings word, or a register that the RTL leaves
-without a reset, has not been analysed. Both stand in ``signoff/pending``.
+in_ready is unknown from 27.5 ns until 120 ns. rst_n is released 60 ns
+before ring_rst_n, and the main side loads its copy of the ring's update
+toggle while that toggle is still unknown, so in_ready can rise before the
+ring leaves reset, depending on the power-up state. With both resets released
+together at 80 ns in a trial, in_ready stayed known. This contradicts the
+specification, which has in_ready rise after the later release, and it is an
+RTL fault to fix. Both stand in ``signoff/pending``.
 
 Not run
 -------

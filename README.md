@@ -119,8 +119,10 @@ hours on eight cores.
 - VSS drop 9.21%: the bump plan in `signoff/dgr.toml` feeds the macro row
   only from below.
 - scan_in[7] and scan_in[8] have no input buffer.
-- check-xprop fails: scan_out shows an unreset data register, and in_ready
-  is unknown in four-state simulation until the first settings copy.
+- check-xprop fails: scan_out shows an unreset data register, and with
+  rst_n released before ring_rst_n the main side reads the ring's unknown
+  update toggle, so in_ready can rise before the ring leaves reset. That is
+  an RTL fault against the specification, still to be fixed.
 - The clock tree misses its aims (444 ps insertion, 98.5 ps spread).
 - Three mutants survive, each read as unreachable but not proved
   (runs/verify_2.rst).
