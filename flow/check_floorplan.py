@@ -129,7 +129,7 @@ def main():
     args = parser.parse_args()
 
     config = settings(args.config)
-    for key in ("DGR_UTILIZATION", "DGR_ASPECT", "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER"):
+    for key in ("DGR_UTILIZATION", "DGR_ASPECT", "DIE_AREA", "CORE_AREA", "MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER"):
         if key not in config:
             sys.exit(f"check_floorplan: {key} missing from {args.config}")
 
@@ -153,6 +153,17 @@ def main():
     aspect = die.dx() / die.dy()
     check(abs(aspect - 1.25) <= 0.0125, f"die {um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um, aspect {aspect:.3f}")
     print(f"      placed utilization {100 * utilization(block):.1f}%", flush=True)
+
+    # frozen outline
+    frozen_die = [float(value) for value in config["DIE_AREA"].split()]
+    frozen_core = [float(value) for value in config["CORE_AREA"].split()]
+    die_box = [um(block, value) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax())]
+    core_box = [um(block, value) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax())]
+    check(frozen_die == [0.0, 0.0, 227.88, 182.25], f"die setting {config['DIE_AREA']} is the frozen 227.88 x 182.25 um")
+    check(all(abs(a - b) < 0.001 for a, b in zip(die_box, frozen_die)), f"die {die_box} as set")
+    check(all(abs(a - b) < 0.001 for a, b in zip(core_box, frozen_core)), f"core {core_box} as set")
+    area = um(block, die.dx()) * um(block, die.dy())
+    check(area <= 41532, f"die area {area:.1f} um2, at most 41532")
 
     # macro row, orientations and keep-outs
     print("macros", flush=True)

@@ -36,10 +36,12 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # floorplan
+# The outline was fixed at RTL freeze (commit 93f9cf2) from a 48% starting
+# utilization at 1.25 to 1. It stays put when the RTL changes after the freeze.
 export DGR_UTILIZATION = 0.48
 export DGR_ASPECT = 1.25
-export DGR_CORE_MARGIN_X = 2.70
-export DGR_CORE_MARGIN_Y = 2.16
+export DIE_AREA = 0 0 227.880 182.250
+export CORE_AREA = 2.700 2.160 225.180 180.090
 export PRE_FLOORPLAN_TCL = $(DGR_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(DGR_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DGR_FLOW)/macros.tcl
