@@ -6,11 +6,23 @@
 set recorded {}
 proc record_sdc { command arguments } {
   lappend ::recorded [list $command $arguments]
+
+  # stop on a prune_loop group whose register list came out empty
+  set name [lsearch -exact $arguments -name]
+  if { $command eq "group_path" && $name >= 0 && [lindex $arguments $name+1] eq "prune_loop" } {
+    foreach side {-from -to} {
+      set index [lsearch -exact $arguments $side]
+      if { $index >= 0 && [llength [lindex $arguments $index+1]] == 0 } {
+        puts "check-prune: FAIL group_path prune_loop has an empty $side list"
+        exit 1
+      }
+    }
+  }
   set call [linsert $arguments 0 ::sta::${command}_unrecorded]
   uplevel 2 $call
 }
 set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay}
-foreach command [concat $exception_commands group_path] {
+foreach command [concat $exception_commands group_path set_disable_timing] {
   rename ::sta::$command ::sta::${command}_unrecorded
   catch { rename ::$command {} }
   proc ::sta::$command args "::record_sdc $command \$args"
@@ -117,7 +129,7 @@ proc list_meets_loop { objects registers clocks } {
   return 0
 }
 
-# collect the pins between loop registers, only when an exception has -through
+# collect the pins between loop registers
 proc loop_cone {} {
   if { [info exists ::loop_cone] } {
     return $::loop_cone
@@ -130,14 +142,16 @@ proc loop_cone {} {
   foreach name $::loop_to {
     lappend ends {*}[get_pins -quiet $name/D] {*}[get_pins -quiet $name/SI] {*}[get_pins -quiet $name/SE]
   }
-  set fanout [dict create]
+  set ::loop_fanout [dict create]
   foreach pin [get_fanout -from $starts -flat] {
-    dict set fanout [get_full_name $pin] 1
+    dict set ::loop_fanout [get_full_name $pin] 1
   }
+  set ::loop_fanin [dict create]
   set ::loop_cone [dict create]
   foreach pin [get_fanin -to $ends -flat] {
     set name [get_full_name $pin]
-    if { [dict exists $fanout $name] } {
+    dict set ::loop_fanin $name 1
+    if { [dict exists $::loop_fanout $name] } {
       dict set ::loop_cone $name 1
     }
   }
@@ -217,29 +231,115 @@ foreach entry $recorded {
 }
 puts "$check: $exception_count exceptions read, [llength $touching] touch prune_loop"
 
+# list the disabled arcs, which the timer judges below
+foreach entry $recorded {
+  lassign $entry command arguments
+  if { $command eq "set_disable_timing" } {
+    set words {}
+    foreach word $arguments {
+      lappend words [describe $word]
+    }
+    puts "$check: disabled arcs read: [string range "$command [join $words { }]" 0 159]"
+  }
+}
+
+# Find arcs that the constraints disable in the loop. The cone stops at a
+# disabled arc, so an arc counts when the loop reaches its input from the
+# start registers or its output reaches the end registers.
+set cone [loop_cone]
+set registers [dict create]
+foreach name [concat $loop_from $loop_to] {
+  dict set registers $name 1
+}
+set disabled {}
+foreach edge [sta::disabled_edges_sorted] {
+  if { ![$edge is_disabled_constraint] } {
+    continue
+  }
+  set from [$edge from_pin]
+  set to [$edge to_pin]
+  if { [dict exists $::loop_fanout [get_full_name $from]] || [dict exists $::loop_fanin [get_full_name $to]]
+       || [dict exists $registers [get_full_name [get_cells -of_objects $from]]] } {
+    lappend disabled "[get_full_name $from] to [get_full_name $to]"
+  }
+}
+foreach arc [lrange $disabled 0 9] {
+  puts "$check: disabled in prune_loop: $arc"
+}
+puts "$check: [llength $disabled] arcs disabled by the constraints in prune_loop"
+
+# count the register inputs that the loop reaches
+set expected {}
+foreach name $loop_to {
+  foreach pin [get_pins -quiet $name/*] {
+    if { [get_property $pin direction] eq "input" && ![get_property $pin is_clock]
+         && [dict exists $cone [get_full_name $pin]] } {
+      lappend expected [get_full_name $pin]
+    }
+  }
+}
+puts "$check: [llength $expected] register inputs in the loop's reach, [dict size $cone] pins in its cone"
+
 # time the loop
 set paths [find_timing_paths -path_group prune_loop -path_delay max -group_path_count 1000000 \
   -endpoint_path_count 1 -sort_by_slack]
 if { ![llength $paths] } {
   check_stop $check "prune_loop has no timed path"
 }
-set worst [lindex $paths 0]
-set slack [get_property $worst slack]
+
+# Check each path in the timer as well. A plain setup check that captures one
+# period after launch is neither a path delay nor a multicycle path.
+set period [get_property [get_clocks clk] period]
 set failing 0
+set total 0.0
+set odd {}
+set timed [dict create]
 foreach path $paths {
-  if { [get_property $path slack] < 0 } {
+  set slack [get_property $path slack]
+  if { $slack < 0 } {
     incr failing
+    set total [expr { $total + $slack }]
+  }
+  set end [get_full_name [get_property $path endpoint]]
+  dict set timed $end 1
+  set cycle [expr { ([$path data_required_time] - [$path target_clk_delay]) * 1e12 }]
+  if { ![$path is_check] || [$path is_path_delay] || $cycle < 0.5 * $period || $cycle > 1.5 * $period } {
+    lappend odd [format "%s (check %d, path delay %d, capture %.0f ps after launch)" $end \
+      [$path is_check] [$path is_path_delay] $cycle]
   }
 }
-puts "$check: worst path [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
+foreach line [lrange $odd 0 9] {
+  puts "$check: not a one-cycle setup check: $line"
+}
+set untimed {}
+foreach pin $expected {
+  if { ![dict exists $timed $pin] } {
+    lappend untimed $pin
+  }
+}
+foreach pin [lrange $untimed 0 9] {
+  puts "$check: reached by the loop but not timed in prune_loop: $pin"
+}
+puts "$check: [dict size $timed] endpoints timed, [llength $untimed] reached but untimed, [llength $odd] not one-cycle setup checks"
+
+# Report the worst path. report_checks searches again and frees the paths found
+# above, so take every figure from them first.
+set worst [lindex $paths 0]
+set slack [get_property $worst slack]
+set points [get_property $worst points]
+puts [format "$check: worst path %s to %s, slack %+.1f ps, arrival %.1f ps, %d points" \
+  [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]] \
+  $slack [get_property [lindex $points end] arrival] [llength $points]]
 report_checks -path_group prune_loop -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $out/worst.rpt
 puts "$check: worst path written to $out/worst.rpt"
 
 # print the one-line result
-set figure [format "prune_loop setup slack %+.1f ps at SS over %d endpoints, %d failing, %d exceptions touch it" \
-  $slack [llength $paths] $failing [llength $touching]]
-if { $slack < 0 || [llength $touching] } {
+set figure [format "prune_loop setup at SS: worst %+.1f ps, total %.1f ps over %d endpoints, %d failing;\
+  %d exceptions, %d disabled arcs and %d untimed inputs touch it" \
+  $slack $total [dict size $timed] $failing [llength $touching] [llength $disabled] \
+  [expr { [llength $untimed] + [llength $odd] }]]
+if { $slack < 0 || [llength $touching] || [llength $disabled] || [llength $untimed] || [llength $odd] } {
   puts "$check: FAIL $figure"
   exit 1
 }
