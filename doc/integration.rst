@@ -77,3 +77,39 @@ use M1 to M7 only. The static drop was computed with feed points on the
 processor's 50 um bump pitch, staggered between the rails, and the SRAMs
 at 4 mW each. A top that feeds the block differently must repeat that
 analysis.
+
+Power feed
+----------
+
+The block assumes that the processor feeds it from bumps directly above it,
+in one regular array that covers the whole outline. The M8 and M9 straps are
+aligned to this array, so your top must place every copy of the block at
+this offset against its bumps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - bump grid
+     - 25 um in x and y, 9 columns by 7 rows over the outline
+   * - first bump, from the block's lower left corner
+     - (14, 16) um, VDD
+   * - rails
+     - VDD and VSS alternate along every row and column, VDD where the
+       column and row numbers add up to an even number
+   * - pitch of each rail
+     - 50 um along a row or column, staggered by 25 um between the rails
+   * - bumps
+     - 32 VDD and 31 VSS
+   * - pad
+     - 16 um square, joined to the M9 strap of its own rail
+   * - current
+     - about 3 mA a bump on the sustained workload
+
+Under each pad lie one VDD and VSS pair of M9 straps and one pair of M8
+straps. The sign-off analysis feeds each bump at ten points 1.6 um apart
+along its own M9 strap, which together cover the pad. On this feed the
+block's own static drop was 1.7% on VSS and 1.5% on VDD (run ir_1), so the
+bumps, the package and the processor's grid may take the rest of the 3%.

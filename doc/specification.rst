@@ -650,8 +650,60 @@ across any vertical cut, on M4 in the logic area and M6 over the macros.
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2
 rails at the row pitch, sparse M5 and M6 straps, and a mesh on M7 to M9 with
 the supply pins on M9. Over each macro, M5 straps tie its M4 rails into the
-mesh. The static IR drop must stay within 3% of 0.7 V (21 mV) per rail, with
-4 mW per macro and the feed points on the processor's 50 um bump pitch.
+M6 straps. Every strap layer carries a VDD and VSS pair at each pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - Layer
+     - Direction
+     - Width, spacing, pitch (um)
+     - Place
+   * - M1, M2
+     - horizontal
+     - 0.018, 0.252, 0.54
+     - on the row boundaries
+   * - M5
+     - vertical
+     - 0.12, 0.072, 10.8
+     - over the logic; 5.4 um pitch over each macro
+   * - M6
+     - horizontal
+     - 0.288, 0.096, 10.8
+     - whole core
+   * - M7
+     - vertical
+     - 0.544, 0.288, 21.6
+     - whole core
+   * - M8
+     - horizontal
+     - 1.6, 1.6, 12.5
+     - a pair centred on each bump row and one midway between rows
+   * - M9
+     - vertical
+     - 1.6, 1.6, 25
+     - a pair centred on each bump column, pins at the die edge
+
+The block is fed from the processor's bumps as the integration notes give
+them (Power feed): a 25 um grid with VDD and VSS alternating, so each rail
+has a bump every 50 um along a row or column. The grid script computes the
+M8 and M9 offsets from the first bump and the core origin, so that each
+16 um pad lies over its own M9 strap and an M8 crossing. M9 has 0.4 ohm a
+square, so a pad that has to reach the next crossing along a 1.6 um strap
+loses about 4 mV (run ir_1).
+
+The static IR drop must stay within 3% of 0.7 V (21 mV) per rail, with 4 mW
+per macro. On the sustained workload the block draws about 66 mW, 51 mW of
+it in the macros (run route_7), or 94 mA per rail and about 3 mA a bump.
+Three quarters of the current is drawn by the macro row, which covers a
+quarter of the die, so the worst drop sits at the macro centres. There the
+current climbs from the M4 rails through the M5 straps and runs along the
+M6 straps to the nearest M7 strap. The M8 pitch is halved because M8 carries
+no signals, and that took the worst drop from 2.1% to 1.7% (run ir_1).
+Doubling the M9 straps gained only 0.02 points more, so M9 stays at 25 um.
+The rest of the 3% is left to the processor's bumps and package, which are
+not part of this analysis.
 
 Clocking
 ========
