@@ -197,6 +197,18 @@ open until its test or run has passed.
        in_ready low.
      - test=stalls (cases full_two, stall_each)
      - passed
+   * - I3
+     - Found in run route_7 at SS: out_ready[0] reached the enable of the
+       clock gate of lane 0's out_data register, whose clock pin is about
+       200 ps ahead of the register and which needs 95 ps of setup, so the
+       path missed by 12.2 ps within the 625 ps output budget.
+     - medium
+     - The gate opens on a load or a full buffer, from registered state
+       alone, and out_ready selects between holding and taking a record in
+       the data path of out_data. The ports behave as before.
+     - test=stalls, test=workload and the other bench runs; timing in the
+       next routed run
+     - open
 
 Rows marked passed refer to the testbench runs of ``signoff run
 signoff/dgr.toml --only lock,design,bench`` at the commit that sets W = 8,

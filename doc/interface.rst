@@ -163,7 +163,8 @@ and in the input record format. out_valid and out_data are registers. A
 transfer on lane b happens at any clk edge, E or O, at which out_valid[b]
 and out_ready[b] are both high. Once out_valid[b] is high it stays high, and
 out_data stays unchanged, until the transfer. out_ready goes only to
-register enables, so it can change at any edge within its budget.
+register enables and to the hold select of the out_data register, never to a
+clock gate, so it can change at any edge within its budget.
 
 .. list-table::
    :header-rows: 1

@@ -771,7 +771,8 @@ mean clock arrival at the registers.
      - (1,250 - 625 - 40) / 1.05 = 557 ps, less clock-to-Q, leaves about
        450 ps from the output buffer to the pin
    * - out_ready (625 ps outside)
-     - 557 ps, less setup, leaves about 515 ps to the register enables
+     - 557 ps, less setup, leaves about 515 ps to the register enables and
+       the hold select of out_data, and out_ready reaches no clock gate
    * - SRAM read
      - 218 ps typical, 240 ps derated, which leaves about 800 ps for the
        read data to reach the output buffer

@@ -14,8 +14,9 @@ module dgr_lane_out import dgr_pkg::*; (
   output logic                   transfer
 );
 
-  // Occupancy is kept as load and transfer counts, so that out_ready only
-  // enables registers and never reaches their data inputs.
+  // Occupancy is kept as load and transfer counts. out_ready never reaches a
+  // clock-gate enable, because the gates sample their enable about 200 ps
+  // ahead of the registers. It selects hold or take in the data path instead.
   logic [1:0] loaded;
   logic [1:0] taken;
   logic [1:0] taken_seen;
@@ -63,11 +64,15 @@ module dgr_lane_out import dgr_pkg::*; (
   // main register drives the lane, skid register catches a stalled load
   logic main_load;
   logic skid_load;
+  logic main_hold;
   logic main_clk;
   logic skid_clk;
   logic [RECORD_BITS-1:0] skid_data;
 
-  assign main_load = (~out_valid & load) | (out_ready & out_valid & (skid_valid | load));
+  // Open the main gate whenever the buffer could move a record, and let a
+  // stalled lane hold its record through the data path.
+  assign main_load = load | skid_valid;
+  assign main_hold = out_valid & ~out_ready;
   assign skid_load = load & (occupancy == 2'd1);
 
   dgr_icg main_gate (
@@ -85,7 +90,13 @@ module dgr_lane_out import dgr_pkg::*; (
   );
 
   always_ff @(posedge main_clk) begin
-    out_data <= skid_valid ? skid_data : read_data;
+    if (main_hold) begin
+      out_data <= out_data;
+    end else if (skid_valid) begin
+      out_data <= skid_data;
+    end else begin
+      out_data <= read_data;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
