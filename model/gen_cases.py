@@ -882,6 +882,23 @@ def build_reset(rng, window, name):
     return case, case.run()
 
 
+# Every lane valid from beat 0, to be held across the releases of both resets
+def build_reset_order(rng, window):
+    settings = Settings()
+    case = Case("reset_order", settings, window)
+    code = Code(3)
+    for beat in range(100):
+        for lane in range(LANES):
+            if beat < 12 or rng.random() < 0.7:
+                case.add(lane, fresh(rng, code, beat, random_mask(rng, 3, LAYERS)))
+    case.ready = ready_words(200, rng, 0.15)
+    assign_ghosts(case, case.run(), rng, 0.15, list(range(1, 20)), near_rate=0.2)
+    result = case.run()
+    require(all(result.accept_beats[lane][0] == 0 for lane in range(LANES)),
+            "reset_order: a lane is not accepted at beat 0")
+    return case, result
+
+
 # drain_idle = 1, so a drain beat can follow a beat with arrivals
 def build_drain_one(rng, window):
     settings = Settings(share_min=3, drain_idle=1)
@@ -1192,6 +1209,7 @@ BUILDERS = [
     ("ring_traffic", build_ring_traffic),
     ("reset_before", lambda rng, w: build_reset(rng, w, "reset_before")),
     ("reset_after", lambda rng, w: build_reset(rng, w, "reset_after")),
+    ("reset_order", build_reset_order),
     ("copy_edge", lambda rng, w: build_copy_edge(w, False)),
     ("copy_edge_late", lambda rng, w: build_copy_edge(w, True)),
     ("pick_high", build_pick_high),
