@@ -22,7 +22,8 @@ module dgr_tb;
   localparam int START_FREE = 1;
   localparam int BOUND_NONE = 0;
   localparam int BOUND_RELOAD = 1;
-  localparam int BOUND_FIXED = 2;
+  localparam int MAIN_FIRST = 0;
+  localparam int RING_FIRST = 1;
 
   typedef logic [SETTINGS_BITS-1:0] settings_t;
   typedef logic [CHAIN_BITS-1:0] chain_t;
@@ -177,6 +178,8 @@ module dgr_tb;
   logic [3:0] prev_out_valid = '0;
   logic [3:0] prev_out_ready = '0;
   logic [1023:0] prev_out_data = '0;
+  int port_accepted = 0;
+  int port_sent = 0;
 
   always @(posedge clk) begin
     int e;
@@ -235,11 +238,30 @@ module dgr_tb;
     if (idle_check && (in_valid & in_ready) != 4'b0)
       fail($sformatf("unexpected input transfer on lanes %b", in_valid & in_ready));
 
+    // count port transfers since the counters were last cleared (F+3)
+    if ((e >= reset_edge + 3) && (e <= last_low_edge + 3)) begin
+      port_accepted = 0;
+      port_sent = 0;
+    end else begin
+      port_accepted += $countones(in_valid & in_ready);
+      port_sent += $countones(out_valid & out_ready);
+    end
+
     prev_in_ready = in_ready;
     prev_out_valid = out_valid;
     prev_out_ready = out_ready;
     prev_out_data = out_data;
     edge_no = e + 1;
+  end
+
+  // edge G that first samples ring_rst_n low
+  real ring_low_time = -1.0e9;
+  bit ring_was_high = 1'b1;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n && ring_was_high)
+      ring_low_time = $realtime;
+    ring_was_high = ring_rst_n;
   end
 
   // case files
@@ -677,15 +699,13 @@ module dgr_tb;
     return trigger + 2.0 * period_ns;
   endfunction
 
-  real ready_floor = 0.0;
-
   function automatic void check_ready_rise(int bound_kind);
     real rise;
     real bound;
     if (bound_kind == BOUND_NONE)
       return;
     rise = $realtime - period_ns / 2.0;
-    bound = (bound_kind == BOUND_RELOAD) ? reload_bound() : ready_floor;
+    bound = reload_bound();
     if (rise < bound - 1.0e-6)
       fail($sformatf("in_ready rose at %0.3f ns, before any settings copy could have been made (%0.3f ns)",
                      rise, bound));
@@ -725,6 +745,9 @@ module dgr_tb;
   int phase_out = 0;
   int max_latency = -1;
   int case_errors = 0;
+  localparam int LATENCY_BINS = 64;
+  int first_valid [LANES];
+  int latency_count [LATENCY_BINS];
 
   // upstream rule: present the next record of each lane for beat t, right after E_{t-1}
   task automatic present(input int t);
@@ -788,6 +811,34 @@ module dgr_tb;
     end
   endfunction
 
+  // Eviction is not visible at the ports, so the eviction edge of every survivor comes from
+  // out.hex. The latency runs from that edge to the edge that ends its first cycle valid.
+  function automatic void count_latency(int cycles);
+    if (cycles > max_latency)
+      max_latency = cycles;
+    latency_count[(cycles < 0) ? 0 : (cycles >= LATENCY_BINS) ? LATENCY_BINS - 1 : cycles]++;
+    if (cycles < 0)
+      fail($sformatf("%s: survivor valid %0d cycles before its eviction", case_name, -cycles));
+  endfunction
+
+  function automatic void print_latency(string name);
+    int total;
+    int least;
+    total = 0;
+    least = -1;
+    foreach (latency_count[i]) begin
+      total += latency_count[i];
+      if (least < 0 && latency_count[i] > 0)
+        least = i;
+    end
+    $display("%s: eviction to first valid cycle on the survivor lane, %0d survivors, least %0d, most %0d cycles",
+             name, total, least, max_latency);
+    foreach (latency_count[i])
+      if (latency_count[i] > 0)
+        $display("%s:   %0d cycles  %0d survivors  %0.2f%%", name, i, latency_count[i],
+                 100.0 * real'(latency_count[i]) / real'(total));
+  endfunction
+
   // one cycle of the case, at the falling edge before edge c
   task automatic player_step(input int c);
     int k;
@@ -820,6 +871,8 @@ module dgr_tb;
       bit transfer;
       bit pending;
       transfer = out_valid[l] && out_ready[l];
+      if (out_valid[l] && first_valid[l] < 0)
+        first_valid[l] = c;
       if (late_on) begin
         check_streams(c, l, transfer);
         continue;
@@ -834,10 +887,11 @@ module dgr_tb;
           if (out_cycle(k) != c || out_record(k) != lane_word(out_data, l))
             fail($sformatf("%s lane %0d: transfer at cycle %0d of %h, expected out.hex word %0d at cycle %0d: %h",
                            case_name, l, c, lane_word(out_data, l), k, out_cycle(k), out_record(k)));
-          else if (c - out_evict(k) > max_latency)
-            max_latency = c - out_evict(k);
+          else
+            count_latency(first_valid[l] - out_evict(k));
           out_ptr[l]++;
         end
+        first_valid[l] = -1;
         if (in_phase_cycle(c))
           phase_out++;
       end else if (pending && out_cycle(k) == c) begin
@@ -873,6 +927,7 @@ module dgr_tb;
       accepted_count[l] = 0;
       out_ptr[l] = 0;
       late_ptr[l] = 0;
+      first_valid[l] = -1;
     end
 
     if (start == START_RESET) begin
@@ -1014,6 +1069,13 @@ module dgr_tb;
     power_on();
     load_case("workload");
     max_latency = -1;
+    foreach (latency_count[i])
+      latency_count[i] = 0;
+
+    // the latency limit holds without backpressure, so every survivor lane stays ready
+    for (int k = 0; k < n_ready; k++)
+      if (ready_mem[k][3:0] != 4'hF)
+        fail($sformatf("workload: ready.hex word %0d is %h, expected out_ready held high", k, ready_mem[k]));
     prepare_case(settings_from(cfg, 3));
     play_case(START_RESET, -1, BOUND_RELOAD);
     if ((cfg[17] == 0 && cfg[18] == 0) || cfg[18] < cfg[17]) begin
@@ -1032,10 +1094,11 @@ module dgr_tb;
       if (out_rate < 1.6 - 1.0e-9)
         fail($sformatf("workload: out_gsps %0.4f, expected at least 1.6", out_rate));
     end
+    print_latency("workload");
     if (max_latency < 0)
       fail("workload: no transfer, so no eviction latency");
     else if (max_latency > 5)
-      fail($sformatf("workload: eviction to transfer %0d cycles, limit 5", max_latency));
+      fail($sformatf("workload: a survivor first valid %0d cycles after its eviction, limit 5", max_latency));
     final_check('0);
   endtask
 
@@ -1368,6 +1431,7 @@ module dgr_tb;
   task automatic run_reset_main();
     config_t config_before;
     config_t config_after;
+    config_t config_order;
     settings_t setting_before;
     settings_t setting_after;
     chain_t seen;
@@ -1378,7 +1442,10 @@ module dgr_tb;
     load_config("reset_after", config_after);
     setting_before = settings_from(config_before, 3);
     setting_after = settings_from(config_after, 3);
-    arm_watchdog(2.0 * case_ns(config_before) + 10.0 * case_ns(config_after) + 20.0 * RING_OP_NS + 2000.0);
+    load_config("reset_order", config_order);
+    arm_watchdog(2.0 * case_ns(config_before) + 10.0 * case_ns(config_after) + 20.0 * RING_OP_NS + 2000.0
+                 + 36.0 * (RING_OP_NS + 400.0 * period_ns) + 11.0 * (3.0 * RING_OP_NS + case_ns(config_order))
+                 + 6000.0 * period_ns + case_ns(config_order) + 2.0 * RING_OP_NS);
     power_on();
 
     // rst_n falls in the E cycle, then in the O cycle of a beat
@@ -1469,6 +1536,146 @@ module dgr_tb;
     ring_align();
     ring_read('0, seen);
     check_readback("second settings set updated at the release", seen, ALT_C, '{0, 0, 0, 0});
+
+    // rst_n in each clk cycle of the capture, update and reload handshakes
+    main_reset_in_capture();
+    main_reset_in_update();
+    main_reset_in_reload();
+  endtask
+
+  // main reset at its minimum length from a clk falling edge, so that F is edge f
+  task automatic main_reset_at(input int f);
+    wait_until(edge_time(f) - period_ns / 2.0);
+    rst_n = 1'b0;
+    repeat (main_reset_cycles())
+      @(negedge clk);
+    rst_n = 1'b1;
+    release_time = $realtime;
+  endtask
+
+  // random traffic under the default settings, then drained, so that the counters follow from the ports
+  task automatic counted_traffic(output counts_t want);
+    random_traffic(60, 1'b0);
+    in_valid = '0;
+    out_ready = 4'hF;
+    repeat (120)
+      @(negedge clk);
+    want = '{port_accepted, 0, port_accepted - port_sent, port_sent};
+  endtask
+
+  // rst_n falling in each clk cycle from six before c, the first clk edge after the capture edge r, until F+3
+  // is past the answer at r+3
+  task automatic main_reset_in_capture();
+    counts_t want;
+    counts_t got;
+    chain_t seen;
+    real r;
+    int c;
+    int k;
+    counts_t none;
+    bit zero;
+    bit full;
+    string label;
+    string text;
+    string expected;
+    none = '{0, 0, 0, 0};
+    ring_write(DEFAULTS);
+    wait_ready(BOUND_NONE);
+    k = -6;
+    forever begin
+      counted_traffic(want);
+      ring_align();
+      r = next_ring_posedge($realtime) + RING_PERIOD;
+      c = edge_after(r);
+      if (edge_time(c + k + 3) > r + 3.0 * RING_PERIOD + 2.0 * period_ns)
+        break;
+      fork
+        begin
+          ring_idle(1);
+          ring_step(1'b0, 1'b0, 1'b0, 1'b1);
+          ring_idle(CAPTURE_WAIT);
+          ring_shift_chain('0, seen);
+        end
+        main_reset_at(c + k);
+      join
+      got = chain_counts(seen);
+      zero = got == none;
+      full = got == want;
+      label = $sformatf("rst_n at F = c%s in a capture", signed_text(k));
+      text = $sformatf("%0d %0d %0d %0d", got[0], got[1], got[2], got[3]);
+      expected = $sformatf("%0d %0d %0d %0d", want[0], want[1], want[2], want[3]);
+      if (seen[SETTINGS_BITS-1:0] != DEFAULTS)
+        fail($sformatf("%s: settings read back %s, expected the defaults", label,
+                       settings_text(seen[SETTINGS_BITS-1:0])));
+
+      // cleared before the snapshot at c+2 gives zeros; cleared after the answer gives the counts
+      if (!zero && !full)
+        fail($sformatf("%s: counters %s, expected %s or zero", label, text, expected));
+      else if (k + 3 < 2 && !zero)
+        fail($sformatf("%s: counters %s, expected zero", label, text));
+      else if (edge_time(c + k + 3) > r + 3.0 * RING_PERIOD && !full)
+        fail($sformatf("%s: counters zero, expected %s", label, expected));
+      else
+        $display("%s: answered with counters %s", label, text);
+      wait_ready(BOUND_NONE);
+      k++;
+    end
+  endtask
+
+  // rst_n falling in each clk cycle around an update from ALT_A to the defaults; reset_order then checks
+  // that the main domain starts with the defaults
+  task automatic main_reset_in_update();
+    chain_t seen;
+    real r;
+    int c;
+    for (int k = -6; k <= 4; k++) begin
+      ring_write(ALT_A);
+      ring_idle(2);
+      ring_shift_chain(chain_t'(DEFAULTS), seen);
+      ring_align();
+      r = next_ring_posedge($realtime) + RING_PERIOD;
+      c = edge_after(r);
+      load_case("reset_order");
+      fork
+        begin
+          ring_idle(1);
+          ring_step(1'b0, 1'b0, 1'b1, 1'b0);
+          shadow_expected = DEFAULTS;
+        end
+        main_reset_at(c + k);
+        begin
+          wait_until(edge_time(c + k));
+          repeat (4)
+            @(negedge clk);
+          play_case(START_RESET, -1, BOUND_RELOAD);
+        end
+      join
+      $display("rst_n at F = c%s in an update: reset_order played under the new settings", signed_text(k));
+      final_check(chain_t'(ALT_A));
+    end
+  endtask
+
+  // rst_n falling again in each clk cycle from R+1 until the copy that answers the reload toggle set at R+3
+  task automatic main_reset_in_reload();
+    int release_edge_no;
+    int last;
+    for (int k = 1; ; k++) begin
+      main_reset();
+      release_edge_no = edge_after(release_time);
+      last = edge_after(next_ring_posedge(edge_time(release_edge_no + 3)) + 2.0 * RING_PERIOD) + 4;
+      if (release_edge_no + k > last) begin
+        wait_ready(BOUND_RELOAD);
+        break;
+      end
+      main_reset_at(release_edge_no + k);
+      wait_ready(BOUND_NONE);
+      check_reload_rise($sformatf("rst_n again at R+%0d of the reload", k), edge_after($realtime - period_ns),
+                        1.0e9, 1'b1);
+    end
+    load_case("reset_order");
+    prepare_case(settings_from(cfg, 3));
+    play_case(START_RESET, -1, BOUND_RELOAD);
+    final_check('0);
   endtask
 
   task automatic run_reset_ring();
@@ -1478,7 +1685,7 @@ module dgr_tb;
     counts_t previous;
     counts_t counts;
     load_config("reset_after", c);
-    arm_watchdog(3.0 * case_ns(c) + 22.0 * RING_OP_NS + 2000.0);
+    arm_watchdog(3.0 * case_ns(c) + 22.0 * RING_OP_NS + 2000.0 + 16.0 * (2.0 * RING_OP_NS + case_ns(c)));
     power_on();
     load_case("reset_after");
     setting = settings_from(cfg, 3);
@@ -1546,6 +1753,97 @@ module dgr_tb;
       check_readback($sformatf("capture after a ring reset %0d ring cycles into a capture", k), seen, DEFAULTS,
                      counts);
     end
+
+    // ring_rst_n in each ring cycle of the update and reload handshakes
+    ring_reset_in_update();
+    ring_reset_in_reload();
+  endtask
+
+  // ring reset at its minimum length, first sampled low at ring edge g
+  task automatic ring_reset_at(input real g);
+    wait_until(g - RING_PERIOD / 2.0);
+    ring_rst_n = 1'b0;
+    wait_until(g + 7.5 * RING_PERIOD);
+    ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
+  endtask
+
+  // play reset_order on a fresh main domain once the boot flip has been copied
+  task automatic play_after_boot(input string label);
+    chain_model = '0;
+    chain_known = 1'b1;
+    shadow_expected = DEFAULTS;
+    ring_align();
+    ring_idle(5);
+    load_case("reset_order");
+    play_case(START_FREE, -1, BOUND_NONE);
+    $display("%s: reset_order played under the defaults", label);
+  endtask
+
+  // ring reset first sampled low from four ring edges before an update of ALT_A to three after it
+  task automatic ring_reset_in_update();
+    chain_t seen;
+    real r;
+    for (int k = -4; k <= 3; k++) begin
+      main_reset();
+      wait_ready(BOUND_RELOAD);
+      ring_align();
+      ring_shift_chain(chain_t'(ALT_A), seen);
+      r = next_ring_posedge($realtime) + 5.0 * RING_PERIOD;
+      fork
+        begin
+          ring_idle(5);
+          ring_step(1'b0, 1'b0, 1'b1, 1'b0);
+        end
+        ring_reset_at(r + real'(k) * RING_PERIOD);
+      join
+      play_after_boot($sformatf("ring_rst_n at G = r%s of an update", signed_text(k)));
+    end
+    final_check('0);
+  endtask
+
+  // ring reset first sampled low from two ring edges before r1, the first ring edge after the reload toggle
+  // flips at R+3, to four after it, with ALT_A in the shadow
+  task automatic ring_reset_in_reload();
+    real fall;
+    real r1;
+    real g;
+    int rise;
+    string label;
+    for (int k = -2; k <= 4; k++) begin
+      ring_write(ALT_A);
+      ring_idle(2);
+      @(negedge clk);
+      fall = $realtime;
+      r1 = next_ring_posedge(edge_time(edge_after(fall + real'(main_reset_cycles()) * period_ns) + 3));
+      g = r1 + real'(k) * RING_PERIOD;
+      label = $sformatf("ring_rst_n at G = r1%s of a reload", signed_text(k));
+      fork
+        begin
+          rst_n = 1'b0;
+          repeat (main_reset_cycles())
+            @(negedge clk);
+          rst_n = 1'b1;
+          release_time = $realtime;
+        end
+        ring_reset_at(g);
+        begin
+          repeat (2)
+            @(negedge clk);
+          wait (rst_n);
+          wait_ready(BOUND_NONE);
+          rise = edge_after($realtime - period_ns);
+        end
+      join
+
+      // Once the ring ignores the answer to the cleared reload toggle, this is a reset of both, main first.
+      if (ring_ignores(clear_answer()))
+        check_boot_rise(label, rise);
+      else
+        check_reload_rise(label, rise, g + 3.0 * RING_PERIOD, 1'b0);
+      play_after_boot(label);
+    end
+    final_check('0);
   endtask
 
   // random state: traffic and ring commands without a model
@@ -1560,6 +1858,8 @@ module dgr_tb;
     return r;
   endfunction
 
+  bit ring_random_updates = 1'b1;
+
   task automatic ring_random();
     int r;
     chain_known = 1'b0;
@@ -1569,9 +1869,9 @@ module dgr_tb;
         ring_step(1'b1, rnd() % 2 == 1, 1'b0, 1'b0);
       else if (r < 46)
         ring_step(1'b0, 1'b0, 1'b0, 1'b1);
-      else if (r < 50)
+      else if (r < 50 && ring_random_updates)
         ring_step(1'b0, 1'b0, 1'b1, 1'b0);
-      else if (r < 53)
+      else if (r < 53 && ring_random_updates)
         ring_step(1'b1, rnd() % 2 == 1, 1'b1, 1'b1);
       else
         ring_idle(1);
@@ -1579,7 +1879,7 @@ module dgr_tb;
     chain_known = 1'b0;
   endtask
 
-  task automatic random_traffic(input int cycles);
+  task automatic random_traffic(input int cycles, input bit ready_high);
     bit taken [LANES];
     for (int l = 0; l < LANES; l++)
       taken[l] = 1'b0;
@@ -1598,7 +1898,7 @@ module dgr_tb;
         if (in_valid[l] && in_ready[l])
           taken[l] = 1'b1;
       end
-      out_ready = 4'(rnd());
+      out_ready = ready_high ? 4'hF : 4'(rnd());
     end
   endtask
 
@@ -1613,15 +1913,19 @@ module dgr_tb;
     expected = 1000.0 + 4.0 * RING_OP_NS;
     for (int it = 0; it < 8; it++)
       expected += case_ns(c) + 1800.0 * period_ns + RING_OP_NS + 200.0;
+    expected += 11.0 * (3.0 * RING_OP_NS + 1200.0 * period_ns + case_ns(c));
     arm_watchdog(expected);
-    power_on();
+
+    // power-on from the simulator's start state, rst_n released 6 ring cycles before ring_rst_n
+    order_release("power-on", MAIN_FIRST, 6);
+
     for (int it = 0; it < 8; it++) begin
       cycles = 200 + int'(rnd() % 1200);
       ring_random_on = 1'b1;
       fork
         ring_random();
       join_none
-      random_traffic(cycles);
+      random_traffic(cycles, 1'b0);
 
       // step the phase of the reset against ring_clk from one trial to the next
       @(negedge ring_clk);
@@ -1648,16 +1952,297 @@ module dgr_tb;
       $display("reset_both: both resets after %0d cycles of random traffic, ring phase %0.3f ns", cycles,
                first_edge - ($realtime - 8.0 * period_ns));
 
-      // The ring answers requests until the third edge that samples ring_rst_n low, so a copy may follow it.
-      ready_floor = first_edge + 2.0 * RING_PERIOD + 2.0 * period_ns;
       load_case("reset_after");
-      play_case(START_RESET, -1, BOUND_FIXED);
+      play_case(START_RESET, -1, BOUND_NONE);
+      check_boot_rise($sformatf("reset_both trial %0d", it), cycle0_edge - 1);
       chain_model = '0;
       chain_known = 1'b1;
       shadow_expected = DEFAULTS;
       final_check('0);
     end
+
+    // each reset released first, from a random state, with the update toggle at 0 and at 1
+    for (int order = MAIN_FIRST; order <= RING_FIRST; order++)
+      for (int gap = 3; gap <= 6; gap += 3)
+        for (int updates = 1; updates <= 2; updates++) begin
+          string first;
+          first = "rst_n";
+          if (order == RING_FIRST)
+            first = "ring_rst_n";
+          random_start(updates, 200 + int'(rnd() % 600));
+          order_release($sformatf("%s first by %0d ring cycles, update toggle %0d", first, gap, updates % 2 == 0),
+                        order, gap);
+        end
+
+    // each reset alone at its minimum length, from a random state
+    main_alone_trial();
+    ring_alone_trial();
     run_test_mode();
+  endtask
+
+  function automatic string signed_text(int k);
+    if (k < 0)
+      return $sformatf("%0d", k);
+    return $sformatf("+%0d", k);
+  endfunction
+
+  // clk edge k rises at edge_time(k)
+  function automatic real edge_time(int k);
+    return period_ns / 2.0 + real'(k) * period_ns;
+  endfunction
+
+  function automatic int edge_after(real t);
+    return int'($floor((t - period_ns / 2.0) / period_ns + 1.0e-6)) + 1;
+  endfunction
+
+  task automatic wait_until(input real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  // Both resets, rst_n released first: the copy follows the boot flip at ring edge 4, and in the RTL it is
+  // made at the first accept edge from c+2 on, where c is the first clk edge after ring edge 4.
+  function automatic void check_boot_rise(string label, int rise);
+    int release_edge_no;
+    int c;
+    int copy;
+    real boot;
+    release_edge_no = edge_after(release_time);
+    boot = next_ring_posedge(ring_release_time) + 3.0 * RING_PERIOD;
+    c = edge_after(boot);
+    copy = (c + 2 > release_edge_no + 4) ? c + 2 : release_edge_no + 4;
+    if ((copy - release_edge_no) % 2 != 0)
+      copy++;
+    if (rise < copy + 1)
+      fail($sformatf("%s: in_ready rose at edge R+%0d, before ring edge 4 at %0.3f ns and its copy (due at R+%0d)",
+                     label, rise - release_edge_no, boot, copy + 1 - release_edge_no));
+    else if (rise > copy + 1)
+      fail($sformatf("%s: in_ready rose at edge R+%0d, expected R+%0d after ring edge 4 at %0.3f ns",
+                     label, rise - release_edge_no, copy + 1 - release_edge_no, boot));
+    else
+      $display("%s: in_ready rose at edge R+%0d, after the copy that follows ring edge 4", label,
+               rise - release_edge_no);
+  endfunction
+
+  // earliest ring edge that can answer the reload toggle cleared at F+3, one edge early to be safe
+  function automatic real clear_answer();
+    return next_ring_posedge(edge_time(reset_edge + 3)) + RING_PERIOD;
+  endfunction
+
+  // The ring ignores reload requests from the second edge that samples ring_rst_n low until it is out of reset.
+  function automatic bit ring_ignores(real t);
+    return ring_low_time + RING_PERIOD <= t && t <= next_ring_posedge(ring_release_time) + 3.0 * RING_PERIOD;
+  endfunction
+
+  // rst_n released with the ring running: no rise before the first update toggle change that can follow the
+  // release (reload answer, boot flip, ring reset entry, or the answer to the reload toggle cleared at F+3)
+  function automatic void check_reload_rise(string label, int rise, real ring_entry, bit within_60);
+    int release_edge_no;
+    int c;
+    real trigger;
+    real boot;
+    real cleared;
+    release_edge_no = edge_after(release_time);
+    trigger = next_ring_posedge(edge_time(release_edge_no + 3)) + RING_PERIOD;
+    boot = next_ring_posedge(ring_release_time) + 3.0 * RING_PERIOD;
+    if (boot > release_time && boot < trigger)
+      trigger = boot;
+    if (ring_entry < trigger)
+      trigger = ring_entry;
+    cleared = clear_answer();
+    if (!ring_ignores(cleared) && cleared < trigger)
+      trigger = cleared;
+    c = edge_after(trigger);
+    if (rise < c + 3)
+      fail($sformatf("%s: in_ready rose at edge R+%0d, before any settings copy (earliest R+%0d)", label,
+                     rise - release_edge_no, c + 3 - release_edge_no));
+    else if (within_60 && edge_time(rise) - edge_time(release_edge_no) > 60.0)
+      fail($sformatf("%s: in_ready rose at edge R+%0d, more than 60 ns after R", label, rise - release_edge_no));
+    else
+      $display("%s: in_ready rose at edge R+%0d", label, rise - release_edge_no);
+  endfunction
+
+  // hold the first record of every lane of the loaded case
+  task automatic hold_first_records();
+    for (int l = 0; l < LANES; l++) begin
+      in_valid[l] = 1'b1;
+      in_data[256*l +: 256] = in_record(lane_in[l][0]);
+    end
+  endtask
+
+  // random state: settings from random data, a random chain, traffic with random stalls
+  task automatic random_start(input int updates, input int cycles);
+    chain_t data;
+    ring_reset();
+    ring_idle(4);
+
+    // The boot flip leaves the update toggle at 1, and each update flips it.
+    for (int u = 0; u < updates; u++) begin
+      data = random_chain();
+      ring_write(data[SETTINGS_BITS-1:0]);
+      ring_idle(2);
+    end
+    ring_random_updates = 1'b0;
+    ring_random_on = 1'b1;
+    fork
+      ring_random();
+    join_none
+    random_traffic(cycles, 1'b0);
+    @(negedge ring_clk);
+    repeat (int'(rnd() % 8) + 1)
+      @(negedge clk);
+    ring_random_on = 1'b0;
+    ring_random_updates = 1'b1;
+  endtask
+
+  // Both resets fall at one clk falling edge with reset_order's first records held on every lane.
+  // ring_rst_n is held for its minimum of 8 ring cycles, and rst_n is released gap ring cycles before or
+  // after it, for at least its own minimum.
+  task automatic order_release(input string label, input int order, input int gap);
+    real fall;
+    real first_low;
+    real ring_free;
+    real main_free;
+    chain_t seen;
+    load_case("reset_order");
+    hold_first_records();
+    out_ready = 4'hF;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fall = $realtime;
+    first_low = next_ring_posedge(fall);
+    ring_free = first_low + 7.5 * RING_PERIOD;
+    main_free = (order == MAIN_FIRST) ? ring_free - real'(gap) * RING_PERIOD : ring_free + real'(gap) * RING_PERIOD;
+    $display("reset_both: %s", label);
+    fork
+      begin
+        repeat (main_reset_cycles())
+          @(negedge clk);
+        while ($realtime < main_free)
+          @(negedge clk);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+      begin
+        // ring_out is 0 from G+3 on, through ring edge 4 after the release
+        while ($realtime < ring_free - 1.0e-3) begin
+          @(negedge ring_clk);
+          if ($realtime > first_low + 3.0 * RING_PERIOD && ring_out !== 1'b0)
+            fail($sformatf("%s: ring_out %b in ring reset, expected 0", label, ring_out));
+        end
+        ring_rst_n = 1'b1;
+        ring_release_time = $realtime;
+        chain_model = '0;
+        chain_known = 1'b1;
+        shadow_expected = DEFAULTS;
+        for (int e = 1; e <= 3; e++) begin
+          ring_idle(1);
+          if (ring_out !== 1'b0)
+            fail($sformatf("%s: ring_out %b after ring edge %0d, expected 0", label, ring_out, e));
+        end
+
+        // capture at ring edge 4: nothing can have been accepted before the settings copy
+        ring_read('0, seen);
+        check_readback({label, ", capture at ring edge 4"}, seen, DEFAULTS, '{0, 0, 0, 0});
+      end
+      begin
+        repeat (4)
+          @(negedge clk);
+        play_case(START_RESET, -1, BOUND_NONE);
+      end
+    join
+    if (order == MAIN_FIRST)
+      check_boot_rise(label, cycle0_edge - 1);
+    else
+      check_reload_rise(label, cycle0_edge - 1, 1.0e9, 1'b1);
+    final_check('0);
+  endtask
+
+  // rst_n alone at its minimum length in random traffic, reset_order's first records held on every lane
+  task automatic main_alone_trial();
+    random_start(0, 200 + int'(rnd() % 600));
+    load_case("reset_order");
+    hold_first_records();
+    out_ready = 4'hF;
+    rst_n = 1'b0;
+    $display("reset_both: rst_n alone in random traffic");
+    fork
+      begin
+        repeat (main_reset_cycles())
+          @(negedge clk);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+      begin
+        repeat (4)
+          @(negedge clk);
+        play_case(START_RESET, -1, BOUND_NONE);
+      end
+    join
+    check_reload_rise("rst_n alone", cycle0_edge - 1, 1.0e9, 1'b1);
+    final_check('0);
+  endtask
+
+  // ring_rst_n alone at its minimum length in random traffic: every lane stays offered in every beat, the
+  // counters carry on, and the settings return to the defaults
+  task automatic ring_alone_trial();
+    chain_t seen;
+    counts_t got;
+    int accepted_before;
+    int sent_before;
+    int beats;
+    bit ring_done;
+    random_start(1, 200 + int'(rnd() % 600));
+    $display("reset_both: ring_rst_n alone in random traffic");
+
+    // let the waiting survivors leave, so that no bank can be full
+    random_traffic(200, 1'b1);
+    ring_done = 1'b0;
+    beats = 0;
+    fork
+      random_traffic(int'((RING_OP_NS + 20.0 * RING_PERIOD) / period_ns), 1'b1);
+      begin
+        repeat (int'(rnd() % 8))
+          @(negedge clk);
+        accepted_before = port_accepted;
+        sent_before = port_sent;
+        ring_reset();
+        ring_idle(3);
+        ring_read('0, seen);
+        got = chain_counts(seen);
+        if (seen[SETTINGS_BITS-1:0] != DEFAULTS)
+          fail($sformatf("ring_rst_n alone: settings read back %s, expected the defaults",
+                         settings_text(seen[SETTINGS_BITS-1:0])));
+        if (got[0] < accepted_before || got[0] > port_accepted || got[3] < sent_before || got[3] > port_sent)
+          fail($sformatf("ring_rst_n alone: accepted %0d and sent %0d at ring edge 4, expected %0d to %0d and %0d to %0d",
+                         got[0], got[3], accepted_before, port_accepted, sent_before, port_sent));
+        ring_done = 1'b1;
+      end
+      while (!ring_done) begin
+        @(negedge clk);
+        if ((edge_no - release_edge) % 2 == 0) begin
+          beats++;
+          if (in_ready != 4'hF)
+            fail($sformatf("ring_rst_n alone: in_ready %b in an accept cycle, expected 1111", in_ready));
+        end
+      end
+    join
+    $display("ring_rst_n alone: in_ready 1111 in all %0d accept cycles through the ring reset and its capture",
+             beats);
+
+    // drain, then the counters must match the transfers at the ports
+    in_valid = '0;
+    out_ready = 4'hF;
+    repeat (200)
+      @(negedge clk);
+    ring_align();
+    ring_read('0, seen);
+    got = chain_counts(seen);
+    if (got[0] != port_accepted || got[3] != port_sent || got[0] != got[1] + got[2] + got[3])
+      fail($sformatf("ring_rst_n alone: counters %0d %0d %0d %0d after the drain, expected accepted %0d and sent %0d",
+                     got[0], got[1], got[2], got[3], port_accepted, port_sent));
+    else
+      $display("ring_rst_n alone: counters after the drain match the ports: %0d accepted, %0d sent", got[0], got[3]);
   endtask
 
   // test_mode passes both reset pins straight through their synchronizers
