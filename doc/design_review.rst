@@ -209,10 +209,25 @@ open until its test or run has passed.
      - test=stalls, test=workload and the other bench runs; timing in the
        next routed run
      - open
+   * - I4
+     - Found by check-xprop on the netlist of run route_7: with rst_n
+       released 60 ns before ring_rst_n, the main domain compared its copy
+       of the update toggle with a toggle that the ring's reset had not yet
+       cleared. Any change of that toggle, the reset entry included, made a
+       settings copy, so in_ready could rise before the ring left reset.
+     - high
+     - The main domain synchronizes ring_rst_n on clk and makes no settings
+       copy while it is low, following the toggle instead, so in_ready rises
+       only after the copy of the boot flip.
+     - test=reset_both (power-on and both release orders, update toggle at
+       0 and at 1), test=reset_ring (ring reset in each ring cycle of a
+       reload) and check-xprop on a Yosys netlist of the RTL
+     - passed
 
 Rows marked passed refer to the testbench runs of ``signoff run
 signoff/dgr.toml --only lock,design,bench`` at the commit that sets W = 8,
-and to the model's tests. B3 stays open until the clock tree is built.
+and to the model's tests. B3 stays open until the clock tree is built. I4
+passed at the commit that brings in its fix.
 
 The review also corrected budget figures that broke no check, and the dgr
 specification uses the corrected ones. A group near a settings update may

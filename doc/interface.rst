@@ -437,8 +437,12 @@ that samples it high again.
        makes the main domain copy the defaults.
 
 A ring reset alone leaves the traffic, the counters and in_ready alone. The
-main domain takes the default settings after the boot flip, and also at the
-reset entry when the update toggle was 1.
+main domain keeps its settings while ring_rst_n is low and takes the
+defaults after the boot flip. From the third clk edge that samples
+ring_rst_n low to the second that samples it high it makes no settings copy,
+so an update that the ring makes at G to G+2 is not copied, unless its toggle
+changes within one clk cycle of the fall. When rst_n is released while
+ring_rst_n is still low, in_ready rises only after the copy of the boot flip.
 
 Power-up
 --------

@@ -403,6 +403,9 @@ for both assertion and release by ``dgr_reset_sync``, two flops with no
 asynchronous set or clear. Behind the synchronizer the reset is synchronous
 and distributed through registers, so it is timed as data, and no scan flop
 has an asynchronous reset. Both clocks must run for a reset to complete.
+The main domain also synchronizes ring_rst_n on clk, through its own
+``dgr_reset_sync``, so that it can tell when the ring's toggles have no
+defined value.
 
 .. list-table::
    :header-rows: 1
@@ -462,9 +465,23 @@ is 0, the shadow holds the defaults, the update and capture toggles are 0, no
 capture is live, and the ring follows the main domain's reload and snapshot
 toggles without acting on them. At edge 4 the ring flips its update toggle
 once (the boot flip), so the main domain copies the defaults whatever the
-toggle's earlier state. When the toggle was 1 before the reset, the main
-domain also copies the defaults when the reset clears the toggle. The
-counters and the traffic carry on, and in_ready is not affected.
+toggle's earlier state. The counters and the traffic carry on, and in_ready
+is not affected.
+
+The main domain makes no settings copy while ring_rst_n is low. From the
+third clk edge that samples ring_rst_n low to the second that samples it
+high, it follows the synchronized update toggle without acting on it, as it
+does in its own reset. Until the ring's reset has acted the toggle can hold
+any value, and the reset entry itself would otherwise look like an update.
+The main domain therefore keeps its settings through a ring reset and takes
+the defaults from the boot flip alone. An update or a reload answer that the
+ring makes at the ring_clk edges G to G+2 (G being the first that samples
+ring_rst_n low) is not copied, except that a change made within one clk cycle
+of the fall can still be copied before the main domain sees the pin. Run
+route_7 showed the fault that this rule removes: with rst_n released 60 ns
+before ring_rst_n, the check-xprop simulation found in_ready unknown from
+27.5 ns to 120 ns, because the main domain copied from the update toggle
+before the ring's reset had cleared it.
 
 Resets in test mode
 -------------------
@@ -475,7 +492,11 @@ reset then forces in_ready and out_valid low at the first edge of the clock
 that samples the pin low, the other registers take their reset values at
 the next edge, and a pulse that covers one rising edge of the clock is
 enough. The release handshakes
-are the same as in the functional mode.
+are the same as in the functional mode. The main domain's copy of
+ring_rst_n is bypassed too, so it holds off settings copies only while the
+pin is low. After a ring reset pulse of one ring_clk edge the ring clears
+its update toggle once the pin is high again, so the main domain can copy
+the defaults at that clear as well as at the boot flip.
 
 Both resets together
 --------------------
@@ -485,6 +506,15 @@ ring sees while it is still in reset is absorbed, and the boot flip then
 provides the copy. A boot flip that the main domain sees while it is still in
 reset is absorbed, and the reload then provides it. in_ready rises after the
 later of the two.
+
+When rst_n is released first, the main domain makes no copy until ring_rst_n
+has risen, so in_ready rises only at the O edge after the copy of the boot
+flip. This holds whatever the ring held before its reset acted, for example
+at power-up, when the ring's toggles, shadow and reset synchronizer start at
+arbitrary values and the ring can flip its update toggle over an arbitrary
+shadow. The main domain follows the toggle in that time and never copies
+from it. When ring_rst_n is released first, the ring's boot flip comes while
+the main domain is still in reset, and the reload provides the copy.
 
 When both resets are asserted together, the main domain enters reset within
 three clk cycles and clears its reload toggle, long before the ring's own

@@ -42,6 +42,17 @@ module dgr import dgr_pkg::*; (
     .rst_early(ring_rst_early)
   );
 
+  // The main domain keeps its own copy of the ring reset, because it must
+  // not act on the ring's toggles before the ring's reset has cleared them.
+  logic ring_held;
+
+  dgr_reset_sync ring_reset_main (
+    .clk(clk),
+    .rst_n(ring_rst_n),
+    .test_mode(test_mode),
+    .rst_early(ring_held)
+  );
+
   // Register the early resets once more before they fan out, so that the
   // lane handshakes fall one edge ahead of the rest of the logic.
   always_ff @(posedge clk) begin
@@ -74,6 +85,7 @@ module dgr import dgr_pkg::*; (
   dgr_ring ring (
     .clk(clk),
     .rst(rst),
+    .ring_held(ring_held),
     .phase_e(phase_e),
     .scan_en(scan_en),
     .ring_clk(ring_clk),

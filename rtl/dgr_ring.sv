@@ -3,6 +3,7 @@
 module dgr_ring import dgr_pkg::*; (
   input  logic             clk,
   input  logic             rst,
+  input  logic             ring_held,
   input  logic             phase_e,
   input  logic             scan_en,
   input  logic             ring_clk,
@@ -151,10 +152,13 @@ module dgr_ring import dgr_pkg::*; (
   logic copy;
   logic settings_clk;
 
-  assign copy = ~rst & phase_e & (update_sync != update_seen);
+  // Follow the update toggle without copying while the ring reset pin is
+  // low. Until the ring's own reset acts the toggle can hold any value, and
+  // the ring's reset entry would otherwise count as an update.
+  assign copy = ~rst & ~ring_held & phase_e & (update_sync != update_seen);
 
   always_ff @(posedge clk) begin
-    if (rst || phase_e) begin
+    if (rst || ring_held || phase_e) begin
       update_seen <= update_sync;
     end
   end
