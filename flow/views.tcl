@@ -44,7 +44,9 @@ puts "views: wrote $out/dgr_pg.v with every instance and its supplies"
 set flow_spef [file rootname $database].spef
 file delete -force $out/dgr.spef
 if { $stage >= 5 && [file exists $flow_spef] && [file mtime $flow_spef] >= [file mtime $database] } {
+  # Date the copy now, since make would otherwise find it older than this script.
   file copy -force $flow_spef $out/dgr.spef
+  file mtime $out/dgr.spef [clock seconds]
   puts "views: copied $flow_spef"
 } elseif { $stage >= 5 } {
   # OpenRCX leaves a capacitance summary in the working folder.

@@ -1,41 +1,6 @@
 # hand-off view read-back
 
-# read the port declarations of the netlist's top module
-proc netlist_ports { netlist } {
-  set file [open $netlist]
-  set text [read $file]
-  close $file
-  set ports {}
-  foreach line [split $text "\n"] {
-    if { ![regexp {^\s*(input|output|inout)\M} $line] } {
-      continue
-    }
-    if { ![regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);\s*$} $line -> direction msb lsb name] } {
-      error "views: cannot read the port declaration '$line' in $netlist"
-    }
-    lappend ports [list $name $direction $msb $lsb]
-  }
-  if { [llength $ports] == 0 } {
-    error "views: no port declarations in $netlist"
-  }
-  return $ports
-}
-
-# expand the ports into bits and their directions
-proc port_bits { ports } {
-  set bits {}
-  foreach port $ports {
-    lassign $port name direction msb lsb
-    if { $msb eq "" } {
-      dict set bits $name $direction
-      continue
-    }
-    for { set index [expr { min($msb, $lsb) }] } { $index <= max($msb, $lsb) } { incr index } {
-      dict set bits "$name\[$index\]" $direction
-    }
-  }
-  return $bits
-}
+source [file join [file dirname [info script]] views_ports.tcl]
 
 set netlist $::env(DGR_VIEWS_NETLIST)
 set ports [netlist_ports $netlist]
@@ -98,19 +63,7 @@ if { [info exists ::env(DGR_VIEWS_LIB)] } {
   }
 
   # instantiate the model in a top of its own
-  file mkdir [file dirname $model]/check
-  set top [file dirname $model]/check/[file rootname [file tail $model]]_top.v
-  set file [open $top w]
-  puts $file "module views_top ([join [lmap port $ports { lindex $port 0 }] {, }]);"
-  foreach port $ports {
-    lassign $port name direction msb lsb
-    puts $file "  $direction [expr { $msb eq {} ? {} : "\[$msb:$lsb\] " }]$name;"
-  }
-  puts $file "  dgr block ([join [lmap port $ports { format {.%s(%s)} [lindex $port 0] [lindex $port 0] }] {, }]);"
-  puts $file "endmodule"
-  close $file
-  read_verilog $top
-  link_design views_top
+  model_top $ports [file dirname $model]/check/[file rootname [file tail $model]]_top.v
 
   # time clock to output at the survivor lanes' load
   create_clock -name clk -period 1250 [get_ports clk]

@@ -24,16 +24,20 @@ set ::clock_tree_built [expr { $stage >= 4 }]
 
 # read the constraints
 if { [info exists ::env(DGR_VIEWS_MODEL)] } {
-  # Skip set_driving_cell while the constraints are read. write_timing_model
-  # would add the clock driver's delay to every arc, and a later set_drive 0
-  # does not clear a driving cell in OpenSTA.
-  rename set_driving_cell views_set_driving_cell
-  proc set_driving_cell { args } {
-    puts "views: set_driving_cell left out of the model"
+  # Skip set_driving_cell and set_load while the constraints are read.
+  # write_timing_model would add the clock driver's delay to every arc, and a
+  # later set_drive 0 does not clear a driving cell in OpenSTA. It also sweeps
+  # the output load on top of a set load, which counted the 10 fF of the
+  # survivor lanes twice (22 ps at SS on out_data[0]).
+  foreach command {set_driving_cell set_load} {
+    rename $command views_$command
+    proc $command { args } "puts {views: $command left out of the model}"
   }
   read_sdc $constraints
-  rename set_driving_cell {}
-  rename views_set_driving_cell set_driving_cell
+  foreach command {set_driving_cell set_load} {
+    rename $command {}
+    rename views_$command $command
+  }
 } else {
   read_sdc $constraints
 }
