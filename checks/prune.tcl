@@ -336,7 +336,7 @@ puts "$check: worst path written to $out/worst.rpt"
 
 # print the one-line result
 set figure [format "prune_loop setup at SS: worst %+.1f ps, total %.1f ps over %d endpoints, %d failing;\
-  %d exceptions, %d disabled arcs and %d untimed inputs touch it" \
+  %d exceptions touch it, %d arcs disabled, %d inputs untimed or not one-cycle" \
   $slack $total [dict size $timed] $failing [llength $touching] [llength $disabled] \
   [expr { [llength $untimed] + [llength $odd] }]]
 if { $slack < 0 || [llength $touching] || [llength $disabled] || [llength $untimed] || [llength $odd] } {
