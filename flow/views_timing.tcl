@@ -28,7 +28,7 @@ if { [info exists ::env(DGR_VIEWS_MODEL)] } {
   # write_timing_model would add the clock driver's delay to every arc, and a
   # later set_drive 0 does not clear a driving cell in OpenSTA. It also sweeps
   # the output load on top of a set load, which counted the 10 fF of the
-  # survivor lanes twice (22 ps at SS on out_data[0]).
+  # survivor lanes twice (about 27 ps at SS on out_data[0]).
   foreach command {set_driving_cell set_load} {
     rename $command views_$command
     proc $command { args } "puts {views: $command left out of the model}"
