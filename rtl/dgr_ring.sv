@@ -152,13 +152,13 @@ module dgr_ring import dgr_pkg::*; (
   logic copy;
   logic settings_clk;
 
-  // Follow the update toggle without copying while the ring reset pin is
-  // low. Until the ring's own reset acts the toggle can hold any value, and
-  // the ring's reset entry would otherwise count as an update.
+  // Copy nothing while the ring reset pin is low, but keep following the
+  // toggle at E edges. Until the ring's own reset acts the toggle can hold
+  // any value, and the ring's reset entry would otherwise count as an update.
   assign copy = ~rst & ~ring_held & phase_e & (update_sync != update_seen);
 
   always_ff @(posedge clk) begin
-    if (rst || ring_held || phase_e) begin
+    if (rst || phase_e) begin
       update_seen <= update_sync;
     end
   end
