@@ -136,6 +136,27 @@ for {set chain 0} {$chain < $chains_on_clk} {incr chain} {
 }
 lappend chains [list ring_clk [serpentine [units_of [dict get $domains ring_clk] $followers $seconds] $band_size]]
 
+# End each chain on the nearest register that synthesis gave a synchronous
+# reset, so that scan_out holds a known value in the functional mode.
+set ended {}
+foreach entry $chains {
+  lassign $entry clock order
+  set last -1
+  for {set index [expr { [llength $order] - 1 }]} {$index >= 0} {incr index -1} {
+    set members [lindex $order $index 0]
+    if { [llength $members] == 1 && [string match {*$_SDFF*} [[lindex $members 0] getName]] } {
+      set last $index
+      break
+    }
+  }
+  if { $last < 0 } {
+    utl::error FLW 948 "stitch: no register with a reset on the chain of $clock"
+  }
+  set unit [lindex $order $last]
+  lappend ended [list $clock [concat [lreplace $order $last $last] [list $unit]]]
+}
+set chains $ended
+
 # Connect each chain from its scan_in port through the flops to a new buffer
 # on its scan_out port, and drop the ties that held the scan inputs low.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -145,7 +166,26 @@ set stitched 0
 set chain 0
 foreach entry $chains {
   lassign $entry clock order
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+  # Buffer the scan input at its port, since the flow buffered the ports
+  # before the chains existed.
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net ""
+  foreach pin [$port_net getITerms] {
+    if { [string match BUF* [[[$pin getInst] getMaster] getName]] && [[[$pin getInst] findITerm Y] getNet] != "NULL" } {
+      set net [[[$pin getInst] findITerm Y] getNet]
+    }
+  }
+  if { $net eq "" } {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set box [$port getBBox]
+    $buffer setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { max([$box yMin], [[$block getCoreArea] yMin]) }]
+    $buffer setPlacementStatus PLACED
+  }
   set position 0
   set previous ""
   foreach unit $order {
