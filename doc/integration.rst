@@ -2,11 +2,19 @@
 dgr integration
 ================
 
-dgr is delivered as one flat hard macro. Nine copies share the processor's
-die, one per detector sector, so the outline, the pin edges and the power
-pins are the same for every copy. ``make views`` writes the views below into
-``build/views`` from the final database, and ``make signoff`` builds them as
-part of a whole rebuild.
+dgr is delivered as one flat hard macro of 227.88 x 182.25 um. Nine copies
+share the processor's die, one per detector sector, so the outline, the pin
+edges and the power pins are the same for every copy. The figures in these
+notes come from run route_7 (RTL of commit 93f9cf2, flow of commit 0c89316),
+unless a figure names another run. The block is not signed off, and the
+misses that concern you are listed under Open points.
+
+``make views`` writes the views below into ``build/views`` from the final
+database, reads each one back and compares it with the layout, and ``make
+signoff`` builds them as part of a whole rebuild. To write them from another
+flow folder into a folder of your own, name both::
+
+  make views RESULTS=build/route_7/results/asap7/dgr/base VIEWS_DIR=build/handoff/views
 
 Views
 =====
@@ -41,11 +49,125 @@ Views
      - The constraints of both modes as plain SDC, with the measured mean
        clock arrival written in as the reference of every port delay.
 
-The timing models are written from the func constraints with the input
-driving cell removed, since the model would otherwise count the driver into
-every arc (about 40 ps of clock-to-output at SS and 13 ps at FF). The models carry no OCV
-derate, so the top applies its own. scan_en and test_mode have no arcs in
-the models, because the func mode holds them at 0.
+The timing models are written from the func constraints without the input
+driving cell and without the port loads. The model would otherwise count the
+driver into every arc (about 40 ps of clock-to-output at SS and 13 ps at FF),
+and it would count the 10 fF of the survivor lanes twice, because the model
+writer sweeps the load on top of a set one (about 27 ps at SS on
+out_data[0]).
+scan_en and test_mode have no arcs in the models, because the func mode holds
+them at 0.
+
+Note these limits of the models when you time the top with them.
+
+* They carry no OCV derate. Your derate applies to their delay arcs, but not
+  to their setup and hold constraints, so the block's inner paths are seen
+  without derate. The block's own sign-off times them with 5%.
+* Their arcs hold at the slew of an ideal clock and of ideal inputs. A 20 ps
+  slew at the pins moves clock-to-output by 4.8 to 6.1 ps, and setup and
+  hold by up to 4.5 ps, at SS.
+* The wire from the last driver to an output pin is lumped into a pin
+  capacitance. The latest clock-to-output of the block is up to 7.1 ps later
+  than the SS model and 8.3 ps later than the FF model (out_valid[0]). Add
+  10 ps of setup margin at the block's outputs.
+* An output arc has one delay, so the earliest clock-to-output is the
+  latest. The block's earliest is up to 31.2 ps earlier at SS and 14.9 ps at
+  FF. Add 35 ps of hold margin at the block's outputs.
+
+The read-back and its figures are recorded in the run record Hand-off views
+of run route_7.
+
+Pins
+====
+
+Every signal pin is a rectangle 0.4 um deep and 0.024 um wide at the die
+edge. The positions count from the die's lower left corner along the edge
+(y on the west and east edges, x on the south edge). Lane i of in_data and
+out_data is bits 256i+255 to 256i. On the west and east edges each lane is a
+group of 258 pins on a 0.096 um pitch, its data bits from bit 256i upward and
+then its ready and valid pins, with lane 0 to the north (115.548 to
+140.220 um) and lane 3 to the south (41.244 to 65.916 um). The two edges
+mirror each other. The south pins stand on a 0.96 um pitch. The budget counts
+from the mean clock arrival at the block's registers (see Clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 8 18 18 14
+
+   * - Ports
+     - Dir
+     - Edge
+     - Layer
+     - Span (um)
+     - Budget in func
+     - Load or driver
+   * - in_valid[3:0], in_data[1023:0]
+     - in
+     - west
+     - M4
+     - 41.244 to 140.220
+     - 500 ps
+     - BUFx4_ASAP7_75t_R
+   * - in_ready[3:0]
+     - out
+     - west
+     - M4
+     - 65.820 to 140.124
+     - 500 ps
+     - 4 fF
+   * - out_valid[3:0], out_data[1023:0]
+     - out
+     - east
+     - M4
+     - 41.244 to 140.220
+     - 625 ps
+     - 10 fF
+   * - out_ready[3:0]
+     - in
+     - east
+     - M4
+     - 65.820 to 140.124
+     - 625 ps
+     - BUFx4_ASAP7_75t_R
+   * - clk, rst_n, ring_clk, ring_rst_n
+     - in
+     - south
+     - M5
+     - 100.524 to 103.404
+     - clocks, and resets bounded to 625 ps and 5,000 ps
+     - BUFx4_ASAP7_75t_R
+   * - ring_in, ring_shift, ring_capture, ring_update
+     - in
+     - south
+     - M5
+     - 104.364 to 107.244
+     - 5,000 ps
+     - BUFx4_ASAP7_75t_R
+   * - ring_out
+     - out
+     - south
+     - M5
+     - 108.204
+     - 5,000 ps
+     - 4 fF
+   * - scan_en, test_mode
+     - in
+     - south
+     - M5
+     - 109.164, 110.124
+     - static in func, 5,000 ps in shift
+     - BUFx4_ASAP7_75t_R
+   * - scan_in[8:0], scan_out[8:0]
+     - in, out
+     - south
+     - M5
+     - 111.084 to 127.404, interleaved
+     - 625 ps on clk, 5,000 ps on ring_clk
+     - BUFx4_ASAP7_75t_R, 4 fF
+
+The order along each edge, the port names and the directions are those of
+``dgr.lef``, which the read-back compares shape by shape with the layout. In
+the shift mode every port has a budget of half the 10 ns shift period.
 
 Clocks
 ======
@@ -55,28 +177,246 @@ through two-flop synchronizers and data held until such a toggle is seen
 (specification, Clocks). The top needs no constraint between the two clocks
 beyond those of the block.
 
-The port budgets count from the mean clock arrival at the block's registers,
-so the top must balance its own registers to the latency in the timing
-model. The SRAM clock pins inside the block clock ahead of the registers,
-and that lead is part of the block's own timing.
+Both clocks enter on the south edge. The timing models include the block's
+own clock tree in every arc, from its clock pin. The port budgets count from
+the mean clock arrival at the block's registers, so your tree must reach the
+block's clk pin earlier than the registers of yours that face the block, by
+the block's own insertion below. The figures are the clock arrival at the
+registers on each group's port paths, midway between early and late, with
+no derate and 20 ps of slew at the clock pins (run route_7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Registers
+     - Clock
+     - SS, mean (range), ps
+     - FF, mean (range), ps
+   * - west ports (in_valid, in_data, in_ready), 1,038
+     - clk
+     - 339.3 (323.0 to 353.3)
+     - 209.6 (198.5 to 218.5)
+   * - east ports (out_valid, out_data, out_ready), 1,036
+     - clk
+     - 317.8 (295.1 to 337.5)
+     - 197.7 (185.6 to 210.5)
+   * - all registers on clk, 8,264
+     - clk
+     - 326.6 (286.9 to 385.4)
+     - 202.2 (171.5 to 259.2)
+   * - ring ports, 238
+     - ring_clk
+     - 202.8 (190.2 to 207.6)
+     - 127.9 (115.4 to 131.9)
+
+With your registers at these arrivals, the models meet every port budget at
+both corners. The read-back times the SS and FF models in a top of their own
+with your registers at the mean of each group, the budgets above, 40 ps of
+setup and 8 ps of hold uncertainty, 5% derate on the models' delay arcs, the
+BUFx4_ASAP7_75t_R drivers and the port loads. The worst slack of each group
+is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 16 34
+
+   * - Ports
+     - Check
+     - SS, ps
+     - FF, ps
+     - Worst path at SS
+   * - west inputs
+     - setup, hold
+     - +323.8, +46.7
+     - +500.3, +20.6
+     - in_valid[1], in_data[211]
+   * - west outputs
+     - setup, hold
+     - +378.0, +241.7
+     - +544.1, +111.9
+     - in_ready[1], in_ready[3]
+   * - east inputs
+     - setup, hold
+     - +48.3, +107.7
+     - +248.6, +56.0
+     - out_ready[0], out_ready[3]
+   * - east outputs
+     - setup, hold
+     - +117.3, +91.2
+     - +321.3, +38.8
+     - out_valid[0], out_data[230]
+   * - ring inputs
+     - setup, hold
+     - +4,506.5, +48.8
+     - +4,632.7, +27.1
+     - ring_shift, ring_capture
+   * - ring output
+     - setup, hold
+     - +4,630.5, +263.4
+     - +4,810.4, +115.0
+     - ring_out
+
+These slacks leave out the margins that the models cannot carry (see Views).
+With 10 ps of setup margin and 35 ps of hold margin at the outputs, the east
+outputs keep +107.3 ps of setup and +56.2 ps of hold at SS, but only +3.8 ps
+of hold at FF. The block's own sign-off, which times the same budgets with
+derates inside the block and counts them from the mean of all its
+registers, finds setup at out_ready[0] 12.2 ps short at SS (the clock gate
+of lane 0's output registers, Open points).
+
+Your tree and the block's can scale differently from SS to FF, so one tree
+may not match both corners. Balance to the SS figures and check hold at FF
+with the FF model.
+
+The SRAM clock pins inside the block are clocked ahead of the registers on a
+branch of their own, and that lead is part of the block's own timing. ring_clk
+drives the ring's 355 registers alone.
+
+Resets
+======
+
+rst_n resets the main domain and ring_rst_n the ring. Both are active low,
+may be asserted at any time and are synchronized inside the block, so you
+drive them from any clock or none. Both clocks must run for either reset to
+complete. The minimum lengths are those of the specification (section
+Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum length
+   * - rst_n
+     - 8 clk cycles and 2 ring_clk cycles, so 16 clk cycles with the
+       functional clocks
+   * - ring_rst_n
+     - 8 ring_clk cycles
+
+A main reset alone keeps the ring's settings, and in_ready rises only once
+the main domain has copied them again. A ring reset alone returns the
+settings to their defaults and leaves the traffic running. The edge by edge
+sequences of both, of the two together and of each in test mode are given in
+the dgr interface document (section Resets) and in the specification
+(section Resets). Take them from there rather than from these notes, since
+the release order of the two resets is still being corrected. In the RTL of
+run route_7, a release of rst_n before ring_rst_n can raise in_ready while
+the ring is still in reset (Open points).
+
+Ring
+====
+
+The host reads and writes the settings and counters through the ring on
+ring_clk, with ring_in, ring_shift, ring_capture and ring_update driven as
+levels and ring_out read back. The commands, the first edge at which they
+are accepted after ring_rst_n rises, the capture and update latencies and
+the chain layout are given in the dgr interface document (sections Ring
+registers and Ring). With clk at 1.25 ns you may send updates on consecutive
+ring_clk edges. In the functional mode clk must run at least 4 times as fast
+as ring_clk.
 
 Scan
 ====
 
-The nine chains and their lengths are listed in the specification (Modes and
-scan). Each chain inverts at every flop, so after n shift cycles scan_out
-gives the bit shifted in n cycles earlier, inverted when the chain length is
-odd. Hold scan_en and test_mode at 1 during shift, and keep both at 0 in
-functional operation.
+The block has full scan in nine chains, chain i from scan_in[i] to
+scan_out[i]. Each chain inverts at every flop, because SDFHx1_ASAP7_75t_R
+has only QN, so after n shift cycles scan_out gives the bit shifted in n
+cycles earlier, inverted when the chain length is odd. The lengths are those
+of run route_7 (``scan_chains.tsv`` of its results), and every chain shifts
+through in the scan simulation of check-scan on that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 7
+     - clk
+     - 1,033, 1,032, 1,033, 1,036, 1,032, 1,033, 1,032 and 1,033 (8,264)
+   * - 8
+     - ring_clk
+     - 355
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pin
+     - func
+     - shift
+   * - scan_en, test_mode
+     - 0
+     - 1
+   * - clk, ring_clk
+     - 1.25 ns and 10 ns
+     - 10 ns each, ring_clk a quarter period behind clk in the simulation
+   * - rst_n, ring_rst_n
+     - as needed
+     - 1
+   * - in_valid, in_data, out_ready, ring_in, ring_shift, ring_capture,
+       ring_update
+     - traffic
+     - 0
+   * - scan_in
+     - any value
+     - shift data
+
+The shift column gives the values held in the scan simulation. Other values
+were not simulated. test_mode at 1 passes both reset pins straight past
+their synchronizers. The SRAM chip enables are held off while scan_en is 1,
+so shifting cannot write the store. No capture mode is defined or timed.
 
 Power
 =====
 
-VDD and VSS pins are on M9, straps 1.6 um wide at a 25 um pitch. Signals
-use M1 to M7 only. The static drop was computed with feed points on the
-processor's 50 um bump pitch, staggered between the rails, and the SRAMs
-at 4 mW each. A top that feeds the block differently must repeat that
-analysis.
+VDD and VSS are the block's only supplies, both on M9. In run route_7 each
+rail has nine vertical straps 1.6 um wide at a 25 um pitch over the whole
+height of the block, VDD from x = 9.1 um and VSS from x = 5.9 um. Signals use
+M1 to M7 only, and the abstract blocks M1 to M9 over the whole outline, so
+your grid must connect on M9 and your signals must route around the block.
+The flow now aligns the M8 and M9 straps to the bump array given under Power
+feed, so the strap positions of the next routed block will differ from these.
+
+Power by mode
+-------------
+
+The power below is the sign-off power check of run route_7, at TT, on the
+activity of the sustained workload of the testbench (all four lanes driven in
+every beat, every survivor lane ready, 8,782.5 ns in the func mode). The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Power, mW
+     - Share
+   * - eight SRAMs, from the typical-only model (estimate)
+     - 51.16
+     - 77.7%
+   * - clock tree
+     - 4.20
+     - 6.4%
+   * - registers
+     - 4.90
+     - 7.4%
+   * - logic
+     - 5.55
+     - 8.4%
+   * - total of one copy, func mode, sustained workload
+     - 65.81
+     -
+   * - nine copies
+     - 592.3
+     -
+
+Leakage is 1.09 mW of that total at TT. Leakage at SS or FF, the shift
+mode, an idle block and a block in reset were not measured.
 
 Power feed
 ----------
@@ -113,3 +453,74 @@ straps. The sign-off analysis feeds each bump at ten points 1.6 um apart
 along its own M9 strap, which together cover the pad. On this feed the
 block's own static drop was 1.7% on VSS and 1.5% on VDD (run ir_1), so the
 bumps, the package and the processor's grid may take the rest of the 3%.
+
+Vt mix
+======
+
+SLVT cells must stay at or below 25% of the instances, to hold the
+processor's leakage budget. Run route_7 stays well below it (check-vt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cells
+     - Count
+     - RVT
+     - LVT
+     - SLVT
+   * - logic, clock and repair cells
+     - 61,661
+     - 23.73%
+     - 75.86%
+     - 0.41%
+   * - with fill and taps
+     - 366,501
+     - 69.94%
+     - 29.91%
+     - 0.15%
+
+Flops and clock gates are RVT, clock buffers LVT, and the logic mostly LVT.
+The eight SRAMs are not counted.
+
+Estimates
+=========
+
+fakeram_256x128 has a typical view only, so every figure that passes through
+the SRAM is an estimate: the read path into the output buffers and the hold
+of the SRAM inputs (timed with a 10% derate on the typical view), the SRAM
+clock lead, and 51.16 mW of the 65.81 mW. The port arcs of the models do not
+pass through the SRAM, since the SRAM pins are driven from registers and
+read into registers, so the port budgets above are not estimates.
+
+Open points
+===========
+
+These misses of run route_7 concern you. Each stands in ``signoff/pending``
+with its figure.
+
+* Setup at SS misses by 12.2 ps at the clock gate of lane 0's output
+  registers, whose enable comes from out_ready[0].
+* Hold misses by 44.2 ps at SS inside the block (SRAM read data into the
+  output buffers) and by 33.0 ps at FF on scan inputs.
+* 92 pins exceed the 320 ps slew limit at SS.
+* scan_in[7] and scan_in[8] reach their first flop without an input buffer.
+* With rst_n released before ring_rst_n, in_ready can rise before the ring
+  leaves reset, and two scan_out pins end on data registers without reset
+  (check-xprop).
+
+What was not checked
+====================
+
+* The models were compared with the block on 13 input and 9 output ports at
+  each corner, not on every port, and at one load and slew per port.
+* The models carry no derate and no min output delays, so a top timed with
+  them sees the block more kindly than the block's own sign-off does (see
+  Views). No flat timing of a top with nine copies was run.
+* The power of the shift mode and the leakage at SS and FF were not
+  measured. The SRAM figures are estimates.
+* The static drop of nine copies side by side and the current of the shared
+  bumps between copies were not analysed.
+* The abstract was compared with the database of run route_7, not with an
+  extraction of its GDS. DRC and LVS of the GDS pass in sign-off.
+* No capture mode for scan test is defined, and no ATPG was run.
