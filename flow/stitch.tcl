@@ -137,25 +137,43 @@ for {set chain 0} {$chain < $chains_on_clk} {incr chain} {
 lappend chains [list ring_clk [serpentine [units_of [dict get $domains ring_clk] $followers $seconds] $band_size]]
 
 # End each chain on the nearest register that synthesis gave a synchronous
-# reset, so that scan_out holds a known value in the functional mode.
-set ended {}
-foreach entry $chains {
-  lassign $entry clock order
-  set last -1
-  for {set index [expr { [llength $order] - 1 }]} {$index >= 0} {incr index -1} {
-    set members [lindex $order $index 0]
-    if { [llength $members] == 1 && [string match {*$_SDFF*} [[lindex $members 0] getName]] } {
-      set last $index
-      break
+# reset, so that scan_out holds a known value in the functional mode. A strip
+# without one takes the nearest from a chain of the same clock.
+proc has_reset { unit } {
+  set members [lindex $unit 0]
+  return [expr { [llength $members] == 1 && [string match {*$_SDFF*} [[lindex $members 0] getName]] }]
+}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  lassign [lindex $chains $chain] clock order
+  lassign [lindex $order end] members end_x end_y
+  set best {}
+  set best_distance 0
+  for {set other 0} {$other < [llength $chains]} {incr other} {
+    lassign [lindex $chains $other] other_clock other_order
+    if { $other_clock ne $clock } {
+      continue
+    }
+    set last [expr { $other == $chain ? [llength $other_order] : [llength $other_order] - 1 }]
+    for {set index 0} {$index < $last} {incr index} {
+      set unit [lindex $other_order $index]
+      if { ![has_reset $unit] } {
+        continue
+      }
+      set distance [expr { abs([lindex $unit 1] - $end_x) + abs([lindex $unit 2] - $end_y) }]
+      if { ![llength $best] || $distance < $best_distance } {
+        set best [list $other $index]
+        set best_distance $distance
+      }
     }
   }
-  if { $last < 0 } {
-    utl::error FLW 948 "stitch: no register with a reset on the chain of $clock"
+  if { ![llength $best] } {
+    utl::error FLW 948 "stitch: no register with a reset for chain $chain on $clock"
   }
-  set unit [lindex $order $last]
-  lappend ended [list $clock [concat [lreplace $order $last $last] [list $unit]]]
+  lassign $best other index
+  set unit [lindex $chains $other 1 $index]
+  lset chains $other 1 [lreplace [lindex $chains $other 1] $index $index]
+  lset chains $chain 1 [concat [lindex $chains $chain 1] [list $unit]]
 }
-set chains $ended
 
 # Connect each chain from its scan_in port through the flops to a new buffer
 # on its scan_out port, and drop the ties that held the scan inputs low.
