@@ -1,80 +1,197 @@
-# SRAM clock branch and timing repair after the tree
+# SRAM clock taps and timing repair after the tree
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster $::env(DGR_SRAM_CLOCK_CELL)]
+set lead_target [expr { $::env(DGR_SRAM_LEAD_PS) }]
 
-proc place_at { inst x y } {
-  $inst setLocation [expr { int($x) }] [expr { int($y) }]
-  $inst setPlacementStatus PLACED
-}
-
-# find the root buffers that the tree builder put on the clk port
-set port_net [[$block findBTerm clk] getNet]
-set roots {}
-foreach pin [$port_net getITerms] {
-  lappend roots [[$pin getInst] getName]
-}
-if { [llength $roots] == 0 } {
-  utl::error FLW 953 "cts: the clk port drives no cell"
-}
-lassign [[$block findInst [lindex $roots 0]] getLocation] root_x root_y
-
-# Clock the SRAMs from a branch of their own off the clk port: a trunk buffer
-# beside the root buffers and one buffer in each bank's pin channel. They then
-# clock ahead of the registers, which gives the SRAM inputs their hold time, and
-# the lead stays short of the SRAM's clock-to-output, which keeps the read
-# path's hold.
-set trunk [odb::dbInst_create $block $buffer_master sram_clock_trunk]
-set trunk_net [odb::dbNet_create $block sram_clock_root]
-$trunk_net setSigType CLOCK
-[$trunk findITerm A] connect $port_net
-[$trunk findITerm Y] connect $trunk_net
-place_at $trunk $root_x [expr { $root_y + 2000 }]
-
-set banks {}
-foreach name $::dgr_sram_clock_pins {
-  set wrapper [string range $name 0 [expr { [string last / $name] - 1 }]]
-  dict lappend banks $wrapper $name
-}
-set bank 0
-foreach wrapper [lsort [dict keys $banks]] {
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$bank"]
-  set net [odb::dbNet_create $block "sram_clock_$bank"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $trunk_net
-  [$buffer findITerm Y] connect $net
-  set xs {}
-  set ys {}
-  foreach name [dict get $banks $wrapper] {
-    set macro [$block findInst $name]
-    [$macro findITerm clk] connect $net
-    set box [$macro getBBox]
-    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    lappend ys [$box yMin]
+# Take out the buffers that the tree builder put below each clock gate, so that
+# each gate drives its cluster of registers itself. The gate then stands in for
+# a leaf buffer, and its registers arrive with the free ones.
+set removed 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
   }
-  place_at $buffer [expr { ([lindex $xs 0] + [lindex $xs end]) / 2 }] [expr { [tcl::mathfunc::min {*}$ys] - 3000 }]
-  incr bank
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set nets [list $gated_net]
+  set buffers {}
+  set sinks {}
+  while { [llength $nets] } {
+    set next {}
+    foreach net $nets {
+      foreach pin [$net getITerms] {
+        if { [$pin getIoType] ne "INPUT" } {
+          continue
+        }
+        set inst [$pin getInst]
+        if { [string match BUF* [[$inst getMaster] getName]] } {
+          lappend buffers $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif { $net ne $gated_net } {
+          lappend sinks $pin
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach pin $sinks {
+    $pin disconnect
+    $pin connect $gated_net
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if { $net ne "NULL" && [$net getITermCount] == 0 } {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
 }
-puts "cts: SRAM clock branch beside [join $roots {, }], $bank bank buffers"
-
-# legalize the new buffers before parasitics are estimated
-detailed_placement
-estimate_parasitics -placement
+puts "cts: $removed buffers below the clock gates taken out"
 
 # Read the constraints again, now that the clocks are propagated, so that the
 # port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(DGR_SDC)
 
+proc driver_of { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin getIoType] eq "OUTPUT" } {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# Return the tree nets from a leaf buffer's input up to the clk port, or an
+# empty list where a clock gate stands in between.
+proc tree_path { net } {
+  set path {}
+  while { ![llength [$net getBTerms]] } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return {}
+    }
+    lappend path $net
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [lappend path $net]
+}
+
+# find the free leaf buffers of clk, which drive register clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL" } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { [$output getSigType] ne "CLOCK" } {
+    continue
+  }
+  set registers 0
+  foreach pin [$output getITerms] {
+    if { [$pin getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] eq "CLOCK" } {
+      incr registers
+    }
+  }
+  if { $registers == 0 } {
+    continue
+  }
+  set path [tree_path [[$inst findITerm A] getNet]]
+  if { [llength $path] && [[lindex [[lindex $path end] getBTerms] 0] getName] eq "clk" } {
+    lappend leaves [list $inst $path]
+  }
+}
+if { ![llength $leaves] } {
+  utl::error FLW 953 "cts: no free leaf buffer found on clk"
+}
+puts "cts: [llength $leaves] free leaf buffers on clk"
+
+proc place_at { inst x y } {
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+}
+
+proc mean_arrival { corner } {
+  lassign [::clock_arrival::measure clk] clock_name register_pins means
+  return [sta::time_sta_ui [dict get $means $corner]]
+}
+
+proc pin_arrival { name corner } {
+  set vertex [lindex [[sta::find_pin "$name/clk"] vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
+}
+
+# Clock each bank's two SRAMs from a buffer of their own in the bank's pin
+# channel. Its input taps the tree of the nearest free leaf buffer, at the
+# level whose lead at FF comes closest to the target: the SRAMs then clock a
+# stated step ahead of the registers, which gives their inputs hold time, and
+# the step stays well short of the SRAM read's hold margin at every corner.
+set banks {}
+foreach name $::dgr_sram_clock_pins {
+  dict lappend banks [string range $name 0 [expr { [string last / $name] - 1 }]] $name
+}
+set bank 0
+foreach wrapper [lsort [dict keys $banks]] {
+  set macros [dict get $banks $wrapper]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$bank"]
+  set net [odb::dbNet_create $block "sram_clock_$bank"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set xs {}
+  set ys {}
+  foreach name $macros {
+    set macro [$block findInst $name]
+    [$macro findITerm clk] connect $net
+    set box [$macro getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [$box yMin]
+  }
+  set x [expr { ([lindex $xs 0] + [lindex $xs end]) / 2 }]
+  set y [expr { [tcl::mathfunc::min {*}$ys] - 3000 }]
+  place_at $buffer $x $y
+
+  # nearest free leaf buffer
+  set best {}
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { ![llength $best] || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+
+  # try each level of its tree, from the leaf upwards
+  set choice {}
+  foreach tap [lindex $best 1] {
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    set lead [expr { [mean_arrival fast] - [pin_arrival [lindex $macros 0] fast] }]
+    puts [format "cts: %s tap %s lead at FF %.1f ps" $wrapper [$tap getName] $lead]
+    if { ![llength $choice] || abs($lead - $lead_target) < abs([lindex $choice 1] - $lead_target) } {
+      set choice [list $tap $lead]
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect [lindex $choice 0]
+  puts [format "cts: %s clocked from %s, %.1f um from its leaf, lead at FF %.1f ps" $wrapper \
+    [[lindex $choice 0] getName] [expr { $best_distance / 1000.0 }] [lindex $choice 1]]
+  incr bank
+}
+
+# legalize the new buffers before parasitics are estimated
+detailed_placement
+estimate_parasitics -placement
+
 # report the SRAM clock lead over the registers at each corner
-lassign [::clock_arrival::measure clk] clock_name register_pins means
-dict for {corner mean} $means {
+foreach corner {slow fast} {
+  set mean [mean_arrival $corner]
   foreach name $::dgr_sram_clock_pins {
-    set vertex [lindex [[sta::find_pin "$name/clk"] vertices] 0]
-    set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
+    set arrival [pin_arrival $name $corner]
     puts [format "cts: %s %s clock %.1f ps, register mean %.1f ps, lead %.1f ps" $corner $name \
-      [sta::time_sta_ui $arrival] [sta::time_sta_ui $mean] [sta::time_sta_ui [expr { $mean - $arrival }]]]
+      $arrival $mean [expr { $mean - $arrival }]]
   }
 }
 

@@ -5,8 +5,8 @@
 set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off the clock net, so that the tree builder does not
-# balance them on a macro tree of their own. They join a branch of their own
-# after the tree is built.
+# balance them on a macro tree of their own. Each bank joins the tree through a
+# buffer of its own after the tree is built.
 set ::dgr_sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] ne "fakeram_256x128" } {
@@ -24,3 +24,73 @@ if { [llength $::dgr_sram_clock_pins] != 8 } {
   utl::error FLW 952 "cts: [llength $::dgr_sram_clock_pins] SRAM clock pins found, 8 expected"
 }
 puts "cts: [llength $::dgr_sram_clock_pins] SRAM clock pins held off the tree"
+
+# Split each clock gate into clones that each drive one compact cluster of its
+# registers. A single gate drove up to 284 registers across the core, and the
+# tree below it arrived 100 ps after the free registers.
+set gate_sinks $::env(DGR_GATE_SINKS)
+set gate_master [[ord::get_db] findMaster $::env(DGR_GATE_CELL)]
+
+proc split_sinks { sinks parts } {
+  if { $parts <= 1 } {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set span_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set span_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $span_x >= $span_y ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set low_parts [expr { $parts / 2 }]
+  set cut [expr { [llength $sorted] * $low_parts / $parts }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $cut - 1 }]] $low_parts] \
+    [split_sinks [lrange $sorted $cut end] [expr { $parts - $low_parts }]]]
+}
+
+set block [ord::get_db_block]
+set gates [lsort [lmap inst [$block getInsts] {
+  expr { [string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue] }
+}]]
+set clones 0
+foreach name $gates {
+  set gate [$block findInst $name]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$gated_net getITerms] {
+    if { [$pin getIoType] eq "INPUT" } {
+      lassign [[$pin getInst] getLocation] x y
+      lappend sinks [list $pin $x $y]
+    }
+  }
+  set parts [expr { max(1, int(ceil([llength $sinks] / double($gate_sinks)))) }]
+  $gate swapMaster $gate_master
+  set clusters [split_sinks $sinks $parts]
+  set index 0
+  foreach cluster $clusters {
+    if { $index == 0 } {
+      set clone $gate
+      set net $gated_net
+    } else {
+      set clone [odb::dbInst_create $block $gate_master "${name}_$index"]
+      set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+      $net setSigType CLOCK
+      foreach term {CLK ENA SE} {
+        [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $net
+      }
+      incr clones
+    }
+    set xs [lmap sink $cluster { lindex $sink 1 }]
+    set ys [lmap sink $cluster { lindex $sink 2 }]
+    $clone setLocation [expr { int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2) }] \
+      [expr { int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2) }]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: [llength $gates] clock gates split into [expr { [llength $gates] + $clones }], at most $gate_sinks registers each, as $::env(DGR_GATE_CELL)"
