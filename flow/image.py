@@ -31,7 +31,7 @@ layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     if properties.source_name in hidden or properties.name in hidden or \
-            any(properties.source.startswith(name + " ") or properties.source.startswith(name + ".") for name in hidden):
+            properties.source.split(" ")[0] in hidden:
         properties.visible = False
         view.set_layer_properties(layer, properties)
     layer.next()
