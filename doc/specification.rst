@@ -817,3 +817,143 @@ multicycle or false path across it. The crossing bound of one clk period
 holds because the held data is sampled no earlier than two clk cycles after
 its toggle changes. In the shift mode each port has half the 10 ns shift
 period.
+
+Verification
+============
+
+The self-checking testbench (``tb/dgr_tb.sv``) plays the cases that the
+reference model writes into ``tests/cases`` and checks every acceptance,
+every transfer on the survivor lanes with its cycle, and the counters read
+through the ring. You choose a run with ``+test=NAME``. Sign-off runs the
+same bench on the RTL and on the netlists.
+
+Reset tests
+-----------
+
+The table names the run and the trial that covers each reset case. F, R and
+G are the edges of the section Resets. r is the ring_clk edge of a command,
+c the first clk edge after it, and r1 the first ring_clk edge after R+3,
+where the reload toggle flips. Every trial checks in_ready, out_valid and
+ring_out in every cycle against that section, and plays a case afterwards,
+whose transfers and counters must match the model exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Case
+     - Run and trial
+     - What is checked
+   * - rst_n alone in mid-traffic
+     - reset_main, rst_n falling in the E and in the O cycle of a beat of
+       reset_before; reset_both, rst_n alone in random traffic
+     - no transfer after F+2, then reset_after or reset_order from the
+       release
+   * - ring_rst_n alone in mid-traffic
+     - reset_ring, ring reset a quarter into reset_after; reset_both,
+       ring_rst_n alone in random traffic
+     - the case's transfers go on unchanged; in random traffic every lane is
+       offered in every beat, and after a drain the counters equal the
+       transfers at the ports since the last main reset
+   * - access in the first cycle after rst_n ends
+     - reset_both, rst_n alone, both release orders and power-on
+     - reset_order holds a record on every lane across the release, and all
+       four are accepted at the first accept edge
+   * - access at the first ring edge after ring_rst_n ends
+     - ring (shift from edge 1, capture and update at edges 3 and 4);
+       reset_ring, capture at edge 4 in traffic; reset_both, capture at
+       edge 4 in every release-order trial
+     - edges 1 to 3 are ignored, edge 4 is taken, and ring_out is 0 from
+       G+3 through edge 4
+   * - rst_n at its minimum length alone, from a random state
+     - reset_both, rst_n alone (16 clk cycles) after random traffic, ring
+       shifts and captures
+     - as above, and in_ready no earlier than the first toggle change
+       after R and within 60 ns of R
+   * - ring_rst_n at its minimum length alone, from a random state
+     - reset_both, ring_rst_n alone (8 ring_clk cycles) after random
+       traffic and random settings
+     - settings read back as the defaults at edge 4, counters kept
+   * - both resets at their minimum length, from a random state
+     - reset_both, power-on from the simulator's start state, eight trials
+       after random traffic and ring commands, and the trials with rst_n
+       first by 6 ring cycles
+     - in_ready rises exactly at the O edge after the first accept edge
+       from c+2, with c after ring edge 4; the defaults are in force
+   * - each reset released first
+     - reset_both, rst_n first and ring_rst_n first by 3 and by 6 ring
+       cycles, with the update toggle at 0 and at 1 before the resets
+     - rst_n first as in the row above; ring_rst_n first, no rise before
+       the first toggle change after R and within 60 ns of R; a capture at
+       ring edge 4 reads the defaults and zero counters
+   * - rst_n in each cycle of a beat
+     - reset_main, E and O cycle trials
+     - no transfer after F+2
+   * - rst_n across a capture and its snapshot
+     - reset_main, F from c-6 until F+3 is two cycles past the answer at
+       r+3
+     - zero counters when F+3 comes before the snapshot at c+2, the counts
+       when it comes after the answer, one or the other between, never a
+       mix
+   * - rst_n across an update
+     - reset_main, F from c-6 to c+4, update from ALT_A to the defaults
+     - reset_order runs under the new settings
+   * - rst_n across a reload
+     - reset_main, rst_n falling again at R+1 and every clk cycle up to
+       the copy that answers the reload
+     - in_ready bounds as for rst_n alone, reset_order afterwards
+   * - ring_rst_n across a capture and its snapshot
+     - reset_ring, G from r to r+5
+     - the next capture reads the defaults and the counts
+   * - ring_rst_n across an update
+     - reset_ring, G from r-4 to r+3, update to ALT_A
+     - reset_order runs under the defaults after the boot flip
+   * - ring_rst_n across a reload
+     - reset_ring, G from r1-2 to r1+4
+     - in_ready after the boot flip when the ring ignores the reload,
+       otherwise no earlier than the first toggle change; reset_order runs
+       under the defaults
+   * - test mode
+     - reset_both, test_mode trials
+     - a pulse over one edge resets, and in_ready stays low until a copy
+
+The random state of these trials is one that traffic and ring commands
+reach. The simulator starts the sign-off runs with every register at 0, so
+only power-on in reset_both can start from random register contents, and it
+does so when you run the bench with ``+verilator+rand+reset+2``. The RTL
+assertions in ``dgr_bank`` then fire before the first reset acts, because
+the distributed reset is itself a register, so such a run also needs
+``+verilator+noassert``. The netlist runs of sign-off start from random
+values and from all ones.
+
+Eviction to output latency
+--------------------------
+
+A survivor must be valid on its survivor lane within five cycles of its
+eviction, with out_ready high. Eviction is not visible at the ports, so the
+bench takes the eviction edge of every survivor from ``out.hex`` of the case
+and counts the clk edges from there to the edge that ends the first cycle in
+which the survivor is valid on its lane. The measurement needs no internal
+signal and runs unchanged on a netlist. The workload run fails if any
+survivor takes more than five cycles, or if its case holds out_ready low in
+any cycle, and prints the share of survivors at each count.
+
+The sign-off bench on the RTL of commit ea70ecd (bench of commit 6763615,
+run test=workload) measured the following for all 5,135 survivors of the
+workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Eviction to first valid cycle
+     - Survivors
+     - Share
+   * - 4 cycles
+     - 5,135
+     - 100%
+
+The least and the most are both 4 cycles, one less than the limit, as the
+section Pipeline gives. The workload keeps every survivor lane ready, so no
+survivor waits behind another, and the figure says nothing about latency
+under backpressure.
