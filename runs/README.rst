@@ -35,3 +35,17 @@ with macros. Each row names its record.
        global routing of route_7.
    * - signoff_1.rst
      - The whole sign-off run of the routed route_7, with every miss.
+   * - verify_3.rst
+     - Reset tests for each release order and every ring handshake, and
+       the eviction-to-output latency of the sustained run.
+   * - prune_1.rst
+     - The prune loop reported as its own path group on run route_7.
+   * - views_1.rst
+     - The hand-off views of run route_7 read back against the layout,
+       and the insertion that the top's tree must balance to.
+   * - ir_1.rst
+     - The bump array stated for the top, and the grid over the macro row
+       that took VSS from 9.21% to 1.68%.
+   * - cts_1.rst
+     - Clock gates cloned per 24 registers, the SLVT tree and the SRAM
+       taps, judged on the route_7 placement.
