@@ -584,8 +584,12 @@ west to east, and each chain runs north up the west half of its strip and
 back down the east half, in bands of 12 flops, so that it starts and ends near
 the south edge. The ring_clk flops form chain 8 in the same way. Each
 synchronizer's first stage is followed on its chain by its own second stage,
-so that the first stage feeds nothing but the next stage. The flow writes the
-chain order to ``scan_chains.tsv`` beside its results.
+so that the first stage feeds nothing but the next stage. Each chain ends on
+a register with a synchronous reset, the nearest to the end of its strip, so
+that scan_out holds a known value after reset in the func mode (where a strip
+has none, the nearest from a chain of the same clock is taken). Every scan_in
+port drives its chain through an input buffer placed at the port. The flow
+writes the chain order to ``scan_chains.tsv`` beside its results.
 
 .. list-table::
    :header-rows: 1
@@ -596,10 +600,15 @@ chain order to ``scan_chains.tsv`` beside its results.
      - Length
    * - 0 to 7
      - clk
-     - 1,032 to 1,035 flops (8,264 in all)
+     - 1,032 to 1,037 flops (8,266 in all) in run route_8
    * - 8
      - ring_clk
      - 355 flops
+
+In the func mode scan_out shows the inverted state of the last register of
+its chain. It is a test output and carries no function, but it is never
+unknown after the minimum resets, so a top can leave it unconnected or chain
+it on without X in its own simulation.
 
 SDFHx1 has only a QN output, so each chain inverts the data at every flop.
 After n shift cycles scan_out gives the bit shifted in n cycles earlier,
@@ -607,8 +616,8 @@ inverted when the chain length is odd. The scan ports stand in the RTL, with
 scan_out tied to 0 until the chains are stitched.
 
 test_mode at 1 bypasses both reset synchronizers and passes the reset pins
-straight through. Each clock gate is an ICGx1_ASAP7_75t_R behind ``dgr_icg``,
-with its SE pin on scan_en, so gated clocks run during shift. The
+straight through. Each clock gate is an ICGx1_ASAP7_75t_R behind ``dgr_icg`` (cloned as
+ICGx3_ASAP7_75t_SL by the clock-tree stage), with its SE pin on scan_en, so gated clocks run during shift. The
 lane registers, the bank write and SRAM registers, the window columns, the
 output buffers, the ring chain, the shadow, the settings and the snapshot are
 gated by their load enables. The SRAM chip enables are held at 0 while
@@ -738,26 +747,42 @@ not part of this analysis.
 Clocking
 ========
 
-clk enters at the south edge. Its tree aims at under 400 ps of insertion
-and under 30 ps of skew between registers. The tree builder clocks the 23
-clock gates from one tree and the ungated registers from another, and it
-balances the two with delay buffers at the root. Clock buffers are
-BUFx12_ASAP7_75t_L, and their wires are estimated on M5.
+clk enters at the south edge. Its tree aims at under 400 ps of insertion at
+SS and 30 ps of spread between register arrivals, and it must meet the clock
+slew bar of sign-off at every clock pin. The tree is built in three parts.
 
-The SRAM clock pins are taken off the clk net before the tree is built and
-join a branch of their own after it: a trunk buffer on the clk port beside
-the root, and one buffer in each bank's pin channel about 3 um south of the
-macros, which drives the two clock pins of that bank. The SRAMs then clock
-well ahead of the registers. The macro needs 50 ps of hold on its inputs, and
-the lead covers it without hold buffers in the pin channels. The lead must
-stay below the macro's clock-to-output of 218 ps (196 ps with the early
-derate), less the register's hold time and uncertainty, to keep the hold of
-the read path to the output buffers. At FF the lead must also be at least
-10 ps. The clock-tree stage prints the lead of every SRAM clock pin at each
-corner.
+* Clock gates. The RTL has 25 gates, most of them for 188 to 284 registers
+  spread over up to 185 um. Before the tree is built, each gate is cloned to
+  one ICGx3_ASAP7_75t_SL per 24 registers, by splitting its registers
+  recursively along the longer side of their bounding box, and each clone is
+  placed at the centre of its cluster. After the tree is built, the buffers
+  that the tree builder put below each clone are taken out, so that every
+  clone drives its 24 registers itself and stands in the tree where a leaf
+  buffer would. In run route_7 a single gate drove a subtree of its own, and
+  its registers arrived 100 ps after the free ones.
+* Register tree. The tree builder clocks the clone clock pins and the free
+  registers from the clk port with BUFx12_ASAP7_75t_SL. SLVT buffers cut the
+  insertion, and with it the part of the OCV derate that the common path does
+  not remove. Their wires are estimated on M5, where the router puts the
+  trunks.
+* SRAM taps. The SRAM clock pins are taken off the clk net before the tree is
+  built. Afterwards each bank's two pins get a BUFx12_ASAP7_75t_SL of their
+  own in the bank's pin channel, about 3 um south of the macros. Its input is
+  tapped into the tree of the nearest free leaf buffer, at the level whose
+  lead over the register mean at FF comes closest to 30 ps. The flow tries
+  each level from the leaf up to the port and prints the lead of each.
 
-ring_clk drives a small tree for the ring logic at the south edge. Flops are
-RVT, clock buffers LVT, and logic LVT. SLVT is used only where repair needs
+The SRAM lead has two bounds. The macro needs 50 ps of hold on its inputs, and
+the lead gives the registers that drive them part of it. The read path to
+the output buffers has the macro's clock-to-output of 218 ps (196 ps with the
+early derate), less the register's hold time and the 8 ps of uncertainty, to
+spend on the lead, so a lead of up to about 150 ps keeps its hold without
+buffers. At FF the lead must be at least 10 ps. On the route_7 placement the
+taps gave 22 to 34 ps at FF and 37 to 62 ps at SS.
+
+ring_clk drives a small tree for the ring logic at the south edge, with its
+own clock gates cloned the same way. Flops are RVT, clock buffers and gate
+clones SLVT, and logic LVT. SLVT is used only where repair needs
 it, and SLVT cells must stay at or below 25% of the instances.
 
 In the func mode the sign-off constraints hold scan_en and test_mode at 0 by
