@@ -151,3 +151,6 @@ include flow/views.mk
 
 # own sign-off checks
 include checks/checks.mk
+
+# formal proofs of the surviving mutants, outside CI
+include formal/formal.mk
