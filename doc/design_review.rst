@@ -205,9 +205,10 @@ open until its test or run has passed.
      - medium
      - The gate opens on a load or a full buffer, from registered state
        alone, and out_ready selects between holding and taking a record in
-       the data path of out_data. The ports behave as before.
-     - test=stalls, test=workload and the other bench runs; timing in the
-       next routed run
+       the data path of out_data. Every transfer is as before, but out_data
+       can change while out_valid is low during a main reset (R5).
+     - test=stalls, test=workload and the other bench runs; timing in run
+       route_8
      - open
    * - I4
      - Found by check-xprop on the netlist of run route_7: with rst_n
@@ -223,6 +224,41 @@ open until its test or run has passed.
        0 and at 1), test=reset_ring (ring reset in each ring cycle of a
        reload) and check-xprop on a Yosys netlist of the RTL
      - passed
+   * - R5
+     - Independent review of the change of I3: with out_valid at 1,
+       out_ready at 0 and a record in the skid register, a main reset forces
+       out_valid low at F+2 while the occupancy clears only at F+3, so at
+       F+3 the gate opens and out_data takes the skid record where it used
+       to hold. A comparison of the old and new buffer over 200,000 random
+       cycles found 403 such differences, all with out_valid low.
+     - low
+     - No transfer is affected, and out_data carries no meaning while
+       out_valid is low. The fix, a gate enable of load or a full buffer
+       with out_valid high, is left for the next RTL change, because run
+       route_8 was already routed from this RTL.
+     - review simulation only
+     - open
+   * - R6
+     - Independent review of the change of I4: a ring_rst_n pulse of 2.7 ns
+       seen by clk and by no ring_clk edge, just after an update, makes the
+       main domain follow the update without copying it, and the ring does
+       not reset, so the update is lost.
+     - low
+     - The pulse is below the minimum length. The Resets section now says
+       that such a pulse can drop an update in flight and that the host
+       repeats its last ring_update after any ring reset.
+     - review simulation only
+     - passed (specification)
+   * - R7
+     - Independent review of the change of I4 in test mode: with the update
+       toggle at 1 and ring_rst_n released half a ns after the second ring
+       edge, the main domain copies the cleared toggle and in_ready rises
+       one ring cycle before the ring leaves reset.
+     - low
+     - The values copied are the reset defaults. The section on resets in
+       test mode now states this case.
+     - review simulation only
+     - passed (specification)
 
 Rows marked passed refer to the testbench runs of ``signoff run
 signoff/dgr.toml --only lock,design,bench`` at the commit that sets W = 8,

@@ -496,7 +496,15 @@ are the same as in the functional mode. The main domain's copy of
 ring_rst_n is bypassed too, so it holds off settings copies only while the
 pin is low. After a ring reset pulse of one ring_clk edge the ring clears
 its update toggle once the pin is high again, so the main domain can copy
-the defaults at that clear as well as at the boot flip.
+the defaults at that clear as well as at the boot flip. The same holds for
+any pulse that ends within about two clk cycles after that clear, so in test
+mode in_ready can rise while the ring is still in reset. The values copied
+are then the reset defaults, never unknown ones.
+
+A ring_rst_n pulse shorter than the minimum length can be seen by clk and
+missed by ring_clk. The main domain then follows an update in flight without
+copying it, and the ring does not reset, so that update is lost until the
+next one. After any ring reset the host must repeat its last ring_update.
 
 Both resets together
 --------------------
