@@ -10,10 +10,12 @@ import sys
 # not found exactly once stops the script, so that a change to the RTL never
 # leaves a mutant silently unapplied.
 MUTANTS = {
+    # free request of window column 3 without its update and present terms
     "19": ("dgr_window.sv", [
         ("assign free_valid[b][DEPTH] = update_cycle & arrival_present[b] & (arrival_cut[b] | arrival_kill[b]);",
          "assign free_valid[b][DEPTH] = (b == 3 ? 1'b1 : update_cycle & arrival_present[b]) & (arrival_cut[b] | arrival_kill[b]);"),
     ]),
+    # drain flag read inverted, its hold path included
     "99": ("dgr_lane_in.sv", [
         ("      arrival_cut <= '0;\n      drain <= 1'b0;\n",
          "      arrival_cut <= '0;\n"),
@@ -34,6 +36,7 @@ MUTANTS = {
          "\n"
          "  assign drain = ~drain_flop;\n"),
     ]),
+    # slot mask of bank 1 loaded at O edges too
     "110": ("dgr_bank.sv", [
         ("      slot_above <= '0;\n      inflight <= 1'b0;\n",
          "      inflight <= 1'b0;\n"),

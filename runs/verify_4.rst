@@ -39,22 +39,23 @@ Results
        of ``arrival_present``) is ``arrival_cut | arrival_kill`` in every
        cycle.
      - equivalent, 1-induction passes
-     - 44 s
+     - 51 s
    * - 99
      - Every read of the flop ``drain`` in ``dgr_lane_in`` is inverted,
        its hold path at E edges included, so it flips at each E edge.
      - equivalent, 1-induction passes
-     - 191 s
+     - 224 s
    * - 110
      - ``slot_above`` of bank 1 also loads at O edges when ``issue`` is
        high.
      - equivalent, 1-induction passes
-     - 59 s
+     - 65 s
 
 The proofs ran on the RTL of commit ea70ecd. ``dgr_window.sv``,
 ``dgr_lane_in.sv`` and ``dgr_bank.sv`` are the same there as at 361832a,
-so the mutants are the drawn ones. The whole ``make formal`` took 5 min
-52 s on two solver processes. SBY printed, for each of the three::
+so the mutants are the drawn ones. The whole ``make formal`` took 7 min
+6 s from an empty ``build/formal``, on two solver processes, with the
+build of the four miters included. SBY printed, for each of the three::
 
   summary: engine_0 (smtbmc yices) returned pass for basecase
   summary: engine_0 (smtbmc yices) returned pass for induction
@@ -181,7 +182,7 @@ Checks seen to fail
      - Bad input and result
    * - the whole flow, as a bounded check from reset (task ``m28``, depth 24)
      - Mutant 28 of the draw, caught there by ``test=random +seed=1``
-       (``keep[0]`` inverted in the evict term of column 1). SBY fails at
+       (``keep[0]`` inverted in the evict term of column 1). SBY fails in 60 s at
        step 5 on the next state of ``store[1].bank.new_valid`` and
        ``store[1].bank.waiting``, ``DONE (FAIL, rc=2)``. ``make formal``
        passes only when this task fails.
