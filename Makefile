@@ -24,7 +24,7 @@ ROUTE_INPUTS = flow/backend.mk flow/pre_route.tcl flow/post_grt.tcl
 FINISH_INPUTS = flow/backend.mk flow/pre_final.tcl
 
 # Checks and reports read the placed database as it stands: run make place first.
-.PHONY: netlist synth floorplan place cts grt route finish gds check-place report early check-floorplan image clean-flow
+.PHONY: netlist synth floorplan place cts grt route finish gds check-place report early check-floorplan image picture clock-image clean-flow
 
 netlist:
 	$(STAGE) netlist --inputs $(NETLIST_INPUTS) --outputs $(RESULTS)/1_2_yosys.v -- \
@@ -88,6 +88,23 @@ image:
 		openroad -no_splash -exit flow/image.tcl
 	DGR_DEF=$(CURDIR)/$(BUILD)/$(IMAGE_STAGE).def DGR_IMAGE=$(CURDIR)/$(BUILD)/$(IMAGE_STAGE).png FLOW_HOME=$(FLOW_HOME) \
 		DGR_IMAGE_HIDE='$(IMAGE_HIDE)' klayout -zz -r flow/image.py
+
+# Placement picture: macros, cells and pins, with the grid and wires hidden.
+PICTURE_HIDE = LVTN.OBS LVTP.OBS RVTN.OBS RVTP.OBS SLVTN.OBS SLVTP.OBS \
+	M1 M1.LABEL M1.PIN M1.OBS V1 V1.LABEL V1.PIN V1.OBS M2 M2.LABEL M2.PIN M2.OBS \
+	V2 M3 M3.OBS V3 M4 M4.LABEL M4.OBS V4 M5 M5.LABEL V5 M6 V6 M7 V7 M8 V8 M9 M9.LABEL M9.PIN
+
+picture:
+	$(MAKE) --no-print-directory image IMAGE_STAGE=4_cts IMAGE_HIDE='$(PICTURE_HIDE)'
+
+# Clock tree as lines from each clock driver to its loads.
+CLOCK_IMAGE_STAGE ?= 6_final
+
+clock-image:
+	openroad -python -no_splash -exit flow/clock_tree.py --odb $(RESULTS)/$(CLOCK_IMAGE_STAGE).odb \
+		--out $(BUILD)/$(CLOCK_IMAGE_STAGE)_clock.tsv
+	DGR_CLOCK_SEGMENTS=$(BUILD)/$(CLOCK_IMAGE_STAGE)_clock.tsv DGR_IMAGE=$(BUILD)/$(CLOCK_IMAGE_STAGE)_clock.png \
+		klayout -zz -r flow/clock_image.py
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps
