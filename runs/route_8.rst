@@ -98,10 +98,19 @@ distance as well as by count.
 Not finished
 ------------
 
-Detailed routing started at 15:49 of the session and was still in its
-first optimization pass (39,630 markers after the first pass) when the
-session had to land, so there is no routed database, no sign-off run and no
-own-check run on the final layout of route_8. The next session resumes from
+Detailed routing ran for 61 minutes at eight threads and was stopped in its
+first optimization pass, because it could not end before this work had to
+land. It left 32,492 markers after the initial pass and 39,630 after pass 0,
+against about 28,000 in route_7, whose whole detailed route took about 70
+minutes; pass 1 was at 31,210 markers at 40% after 20 minutes::
+
+  [INFO DRT-0199]   Number of violations = 39630.
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 40% with 31210 violations.
+
+The cause of the extra markers was not looked into. There is therefore no
+routed database, no sign-off run and no own-check run on the final layout
+of route_8. The next session resumes from
 the stage stamps: the route stage runs again from the global-routed
 database. The ECO stage, the final stage, the views and the whole sign-off
 run follow. The figures of route_7 stay in signoff/pending until then.

@@ -15,9 +15,9 @@ The block is not signed off. The last whole sign-off run is that of run
 route_7 (record `runs/signoff_1.rst`, figures in `runs/signoff.csv`), which
 failed on slack, electrical, IR drop and one planted fault. Run route_8
 carries the fixes of every miss (record `runs/route_8.rst`) and reached global
-routing with no overflow and -1.1 ps of setup, but its detailed routing had
-not finished when this work landed, so its routed figures, the ECO stage and
-its sign-off run are still to come. Every miss stands in `signoff/pending`
+routing with no overflow and -1.1 ps of setup. Its detailed routing was
+stopped in its first optimization pass, with more markers than route_7 had,
+so its routed figures, the ECO stage and its sign-off run are still to come. Every miss stands in `signoff/pending`
 with its figure.
 
 ## RTL freeze
@@ -122,7 +122,9 @@ hours on eight cores.
 `signoff/pending` holds each miss of run route_7 with the state of its fix.
 In short:
 
-- Run route_8 must finish detailed routing, then the ECO stage (hold at every
+- Run route_8 must finish detailed routing (the cause of its 39,630 markers
+  after the first pass, against about 28,000 in route_7, is not yet known),
+  then the ECO stage (hold at every
   corner, slew, and the last setup), the final stage, the views and a whole
   sign-off run with `--record`.
 - The clock tree misses its spread aim: clones of scattered register groups
