@@ -17,8 +17,8 @@ failed on slack, electrical, IR drop and one planted fault. Run route_8
 carries the fixes of every miss (record `runs/route_8.rst`) and reached global
 routing with no overflow and -1.1 ps of setup. Its detailed routing was
 stopped in its first optimization pass, with more markers than route_7 had,
-so its routed figures, the ECO stage and its sign-off run are still to come. Every miss stands in `signoff/pending`
-with its figure.
+so its routed figures, the ECO stage and its sign-off run are still to
+come. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -42,7 +42,7 @@ reset (check-xprop on run route_7).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | -12.2 ps on one clock-gate enable (route_7, signed); -1.1 ps on two endpoints after global routing (route_8, estimate) | route_7, route_8 | 0c89316, 08a7676 |
+| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | -12.2 ps on one clock-gate enable (route_7, sign-off run); -1.1 ps on two endpoints after global routing (route_8, estimate) | route_7, route_8 | 0c89316, 08a7676 |
 | Prune loop group | met at SS, no exception | +302.5 ps over 1,566 endpoints, no exception touches it | route_7 | 0c89316 |
 | Hold | 8 ps uncertainty, SS to FF | -44.2 ps at SS (263 endpoints), -33.0 ps at FF | route_7 | 0c89316 |
 | Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 444.3 ps latest, 98.5 ps spread at SS (route_7); 364 ps and 73 ps on the route_7 placement with the new tree (cts_1) | route_7, cts_1 | 0c89316, 08a7676 |
