@@ -88,7 +88,7 @@ installs pytest and calls it.
 | `model` | runs the model's tests |
 | `cases` | writes `tests/cases` again from `model/gen_cases.py` |
 | `bench`, `verify` | sign-off's design and bench checks, and with coverage and mutants |
-| `netlist`, `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stages; each reruns only when the content of its inputs changed, and `eco` repairs the routed database |
+| `netlist`, `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow stages; each reruns only when the content of its inputs changed |
 | `views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC |
 | `checks` | the project's own sign-off scripts (`check-scan`, `check-xprop`, `check-outline`, `check-vt`, `check-clock`, `check-prune`) |
 | `signoff` | rebuilds the block to GDS and its views, then runs `signoff run` and the own checks |
@@ -127,6 +127,10 @@ In short:
   then the ECO stage (hold at every
   corner, slew, and the last setup), the final stage, the views and a whole
   sign-off run with `--record`.
+- The ECO stage on the routed database (`flow/eco.mk`, `flow/eco*.tcl`:
+  repair at every corner, placement of the new cells, incremental routing,
+  figures per corner) is committed but not yet included in the Makefile
+  between `route` and `finish`, and has no run record yet.
 - The clock tree misses its spread aim: clones of scattered register groups
   span up to 320 um (runs/route_8.rst), and the tree builder balances the
   clone clock pins against the free registers only coarsely.
