@@ -67,7 +67,7 @@ and no script of the project's own times it across a hierarchy.
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS signs the
   block off.
-- OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
+- OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, SBY for `make formal`,
   Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
 - Python 3.11 with pytest for the model.
 
