@@ -57,8 +57,8 @@ route: grt
 	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_route.odb -- \
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-finish: route
-	$(STAGE) finish --after route --inputs $(FINISH_INPUTS) --outputs $(RESULTS)/6_final.odb -- \
+finish: eco
+	$(STAGE) finish --after eco --inputs $(FINISH_INPUTS) --outputs $(RESULTS)/6_final.odb -- \
 		$(ORFS) do-finish
 
 gds: finish
@@ -162,6 +162,9 @@ ci: model
 	cat build/signoff/verify.log; \
 	echo "ci: flow exit $$flow, sign-off checks exit $$checks"; \
 	test $$flow -eq 0 && test $$checks -eq 0
+
+# ECO on the routed database
+include flow/eco.mk
 
 # hand-off views
 include flow/views.mk

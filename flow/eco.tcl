@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 # delay cells.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# time on the extracted wires of the route stage
+# Time on the extracted wires of the route stage. Nets that the repair makes
+# afterwards have no parasitics, which the resizer reports as EST-0027.
 foreach scene $scenes {
   read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
@@ -139,8 +140,8 @@ set outside [llength [lsearch -all -inline -not [dict keys $read_ends] *lane_out
 note "SRAM read path: [dict size $read_nets] nets held, [dict size $read_ends] registers reached, $outside outside lane_out"
 
 # Repair hold at both corners. The constraints carry 8 ps of hold uncertainty
-# and the 5% derates, and the margin covers the change of the new wires from
-# their estimate to the extracted routing.
+# and the 5% derates. The margin of 10 ps covers the new nets, which the
+# resizer times without wires (EST-0027) until they are routed and extracted.
 set hold_margin 10
 set misses [dict create]
 foreach scene $scenes {
@@ -270,23 +271,6 @@ foreach name [dict keys $touched] {
 }
 note "routing: [dict size $touched] nets touched, $destroyed wires removed, [llength $clock_nets] of them clock nets: [join $clock_nets {, }]"
 
-# Hand the touched nets to the detailed router, which routes every net that
-# has a guide, over its old wires too. The guides of the untouched nets are
-# cleared, so their wires stay as they are.
+# route the touched nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set guided 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { [dict exists $touched [$net getName]] } {
-    if { [llength [$net getGuides]] > 0 } {
-      incr guided
-    }
-  } else {
-    $net clearGuides
-  }
-}
-note "routing: $guided of [dict size $touched] touched nets have guides"
-
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
