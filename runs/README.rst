@@ -49,3 +49,17 @@ with macros. Each row names its record.
    * - cts_1.rst
      - Clock gates cloned per 24 registers, the SLVT tree and the SRAM
        taps, judged on the route_7 placement.
+   * - verify_4.rst
+     - The three surviving mutants proved equivalent at the ports by SBY.
+   * - route_8.rst
+     - Every closure fix in one rebuild: reset-aware RTL, chains that end on
+       reset registers, cloned clock gates with SRAM taps, the new grid;
+       detailed routing to 0 markers in 3 h 53 min.
+   * - cts_2.rst
+     - Clock-gate clusters cut by span, trials at CTS on the route_8
+       placement.
+   * - eco_1.rst
+     - The ECO stage on the routed route_8: repair figures, and the
+       incremental detailed route that was stopped.
+   * - signoff_2.rst
+     - The whole sign-off run of the routed route_8 and the release run.

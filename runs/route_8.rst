@@ -95,22 +95,32 @@ and ten more clones span 66 to 95 um. Those clones carry the late tail of
 the gated arrivals, and the next change of the cloning step is to cut by
 distance as well as by count.
 
-Not finished
-------------
+Detailed routing
+----------------
 
-Detailed routing ran for 61 minutes at eight threads and was stopped in its
-first optimization pass, because it could not end before this work had to
-land. It left 32,492 markers after the initial pass and 39,630 after pass 0,
-against about 28,000 in route_7, whose whole detailed route took about 70
-minutes; pass 1 was at 31,210 markers at 40% after 20 minutes::
+A first attempt was stopped after 61 minutes in pass 1. The second ran the
+route stage again from the global-routed database at eight threads, partly
+beside a four-thread tree trial, and took 3 h 53 min to 0 markers::
 
-  [INFO DRT-0199]   Number of violations = 39630.
-  [INFO DRT-0195] Start 1st optimization iteration.
-      Completing 40% with 31210 violations.
+  [INFO DRT-0199]   Number of violations = 39630.    (pass 0, 41.5 min)
+  [INFO DRT-0199]   Number of violations = 8169.     (pass 1, 53.9 min)
+  [INFO DRT-0199]   Number of violations = 7348.     (pass 2, 32.5 min)
+  [INFO DRT-0199]   Number of violations = 636.      (pass 3, 25.3 min)
+  [INFO DRT-0199]   Number of violations = 21.       (pass 12)
+  [INFO DRT-0199]   Number of violations = 0.        (pass 16, stubborn tiles)
+  [INFO DRT-0267] cpu time = 28:06:23, elapsed time = 03:53:04, memory = 38979.01 (MB), peak = 41687.14 (MB)
 
-The cause of the extra markers was not looked into. There is therefore no
-routed database, no sign-off run and no own-check run on the final layout
-of route_8. The next session resumes from
-the stage stamps: the route stage runs again from the global-routed
-database. The ECO stage, the final stage, the views and the whole sign-off
-run follow. The figures of route_7 stay in signoff/pending until then.
+Route_7 reached 0 markers in 65 minutes, after 28,300 markers in pass 0 and
+5,033 in pass 1. The extra markers of route_8 are M2 and M3 spacing, shorts
+and end-of-line keep-outs (M2 metal spacing 3,736 against 786 after pass 0,
+M3 3,067 against 926). Crowding was ruled out as their cause: cell density
+and signal pins per 5.4 um bin on the global-routed databases of both runs
+are alike (90th percentile 0.60 against 0.61 of the bin area, and 516
+against 519 pins). The last 21 markers, M2 spacing, took the stubborn-tile
+passes, one of which ran 40 minutes and took the router to 41.7 GB, close
+to the machine's 48 GB. The cause of the extra markers is still open;
+the netlist of route_8 has 833 more AO221x2 cells and about 1,000 more
+AND4x1 and AND2x2 than that of route_7, and whether they come with the hold
+multiplexers of the output registers and crowd pin access was not checked.
+
+Signal wire came to 713,168 um with 787,648 vias (route_7: 716,630 um).
