@@ -52,3 +52,10 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# ring_rst_n is held at 1 through shift (integration notes, Scan). With
+# test_mode at 1 it passes the main domain's reset synchronizer and reaches the
+# settings gate and settings_valid, which only a reset change during shift
+# would use. That crossing is bounded by one shift period, counted from the
+# port's own input delay, in place of the functional bound above.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
