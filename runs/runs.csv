@@ -10,4 +10,4 @@ route_4,1dee868,8,global route (failed),-97.7,-97.7,,0,not run,53427,,runs/route
 route_5,c4677ba,8,global route (failed),-97.7,-97.7,,0,not run,53427,,runs/route_2.rst
 route_6,c4677ba-draft,8,global route (stopped),-18.0,-18.0,-23.1,0,not run,53427,,runs/route_2.rst
 route_7,0c89316,8,GDS and whole sign-off,-12.2,-12.2,-44.2,0,0,53427,19881,runs/signoff_1.rst
-route_8,ea70ecd+08a7676,8,global route (detailed route stopped),-1.1,-2.1,,0,not run,,19979,runs/route_8.rst
+route_8,ea70ecd+08a7676,8,GDS and whole sign-off (no ECO),-1.7,-1.7,-32.8,0,0,54748,19906,runs/signoff_2.rst

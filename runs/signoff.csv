@@ -2,16 +2,16 @@ name,figure,value
 dgr,bench_evict_latency_cycles,4
 dgr,bench_in_gsps,1.6
 dgr,bench_out_gsps,1.6
-dgr,cell_area_um2,8592.68
+dgr,cell_area_um2,8670.59
 dgr,core_area_um2,39585.9
 dgr,die_area_um2,41531.1
-dgr,excepted_endpoints,964
+dgr,excepted_endpoints,991
 dgr,exceptions,16
-dgr,hold_slack_ns,-0.044202
+dgr,hold_slack_ns,-0.032824
 dgr,max_delays_ns,6.875
 dgr,period_ns,1.25
-dgr,power_mw,65.81
-dgr,setup_slack_ns,-0.012242
-dgr,synth_cells,53420
-dgr,timed_endpoints,38812
-dgr,wire_length_um,716626
+dgr,power_mw,66.5914
+dgr,setup_slack_ns,-4.18081
+dgr,synth_cells,54748
+dgr,timed_endpoints,39254
+dgr,wire_length_um,713169

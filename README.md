@@ -11,14 +11,19 @@ settings and the counters. It is one flat block on ASAP7 at 800 MHz.
 
 ![Placement of run route_8: SRAM row on the north edge, standard cells, pins](runs/route_8.png)
 
-The block is not signed off. The last whole sign-off run is that of run
-route_7 (record `runs/signoff_1.rst`, figures in `runs/signoff.csv`), which
-failed on slack, electrical, IR drop and one planted fault. Run route_8
-carries the fixes of every miss (record `runs/route_8.rst`) and reached global
-routing with no overflow and -1.1 ps of setup. Its detailed routing was
-stopped in its first optimization pass, with more markers than route_7 had,
-so its routed figures, the ECO stage and its sign-off run are still to
-come. Every miss stands in `signoff/pending` with its figure.
+The block is not signed off. Run route_8 carries a fix for every miss of
+run route_7 and was routed to 0 markers. Its whole sign-off run (record `runs/signoff_2.rst`,
+figures in `runs/signoff.csv`) passes function, logic, layout, DRC, LVS, IR
+drop and power, and fails on slack (hold of 13 to 16 ps in func and 27 to
+33 ps in shift on inputs and scan paths, and 1.7 ps of setup at one output),
+electrical slew and clocks (slew and port skew on clock-gate clones whose
+registers lie far apart). A shift-mode crossing miss that the run found is
+fixed in the constraints. The release run was stopped before it ended, so
+release 1.0 is not made. The ECO
+stage that repairs the hold and slew misses runs between route and finish,
+but its incremental route was stopped in this run (`runs/eco_1.rst`), so the
+sign-off figures are those of the routed database without it. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -42,23 +47,23 @@ reset (check-xprop on run route_7).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | -12.2 ps on one clock-gate enable (route_7, sign-off run); -1.1 ps on two endpoints after global routing (route_8, estimate) | route_7, route_8 | 0c89316, 08a7676 |
-| Prune loop group | met at SS, no exception | +302.5 ps over 1,566 endpoints, no exception touches it | route_7 | 0c89316 |
-| Hold | 8 ps uncertainty, SS to FF | -44.2 ps at SS (263 endpoints), -33.0 ps at FF | route_7 | 0c89316 |
-| Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 444.3 ps latest, 98.5 ps spread at SS (route_7); 364 ps and 73 ps on the route_7 placement with the new tree (cts_1) | route_7, cts_1 | 0c89316, 08a7676 |
-| SRAM clock lead at FF | at least 10 ps | 51.8 to 88.3 ps (route_7); 30.5 to 37.8 ps after the tree (route_8) | route_7, route_8 | 0c89316, 08a7676 |
+| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | all register paths met; -1.7 ps at the output budget of out_data[230] | route_8 (signoff_2) | 2c9ce95 |
+| Prune loop group | met at SS, no exception | +273.3 ps over 1,576 endpoints, no exception touches it | route_8 (signoff_2) | 2c9ce95 |
+| Hold | 8 ps uncertainty, SS to FF | SRAM read met everywhere; -14.0 ps at SS, -12.6 ps at TT, -16.0 ps at FF in func, -32.8 ps in shift (reset pins) | route_8 (signoff_2) | 2c9ce95 |
+| Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 455.7 ps latest, 158.6 ps spread at SS (route_8); 344.2 ps and 51.9 ps at CTS with clusters cut by span (cts_2) | route_8, cts_2 | 2c9ce95, 1411194 |
+| SRAM clock lead at FF | at least 10 ps | 15.2 to 40.3 ps | route_8 (signoff_2) | 2c9ce95 |
 | Throughput in and out | 1.6 Gsps | 1.6 Gsps and 1.6 Gsps | verify_3 | ea70ecd |
 | Eviction to output | at most 5 cycles without backpressure | 4 cycles for all 5,135 survivors (RTL) | verify_3 | ea70ecd |
 | Window depth | 8 to 24 | 8 | synth_w16 | 361832a |
 | Size | about 50,000 cells | 53,420 synthesized, 48,999 logic cells | route_7 | 0c89316 |
 | Outline | 1.25 to 1 from 48% starting utilization, die_area_um2 at most 41,532 | die 227.88 x 182.25 um, 41,531.1 um2, core 222.48 x 177.93 um | route_8 | 08a7676 |
 | Scan | full scan | 8 chains of 1,032 to 1,037 flops and 355 on ring_clk, all shift on the global-routed netlist | route_8 | 08a7676 |
-| Layers | signals M1 to M7, power on M8 and M9 | routing check passes, 0 router markers; DRC and LVS pass | route_7 | 0c89316 |
-| Static IR drop | at most 3% per rail | VSS 9.21% (route_7); VSS 1.68%, VDD 1.53% with the new grid on the route_7 cells | route_7, ir_1 | 0c89316, f1a6214 |
-| SLVT share | at most 25% of instances | 0.41% (route_7); 1.50% after global routing (route_8) | route_7, route_8 | 0c89316, 08a7676 |
-| Reset in four-state simulation | no control output unknown | 1,044 unknown samples (route_7); none on the global-routed netlist (route_8) | route_7, route_8 | 0c89316, 08a7676 |
+| Layers | signals M1 to M7, power on M8 and M9 | routing check passes, 0 router markers; DRC and LVS pass | route_8 (signoff_2) | 2c9ce95 |
+| Static IR drop | at most 3% per rail | VDD 1.53%, VSS 1.72% on the processor's bump array | route_8 (signoff_2) | 2c9ce95 |
+| SLVT share | at most 25% of instances | 1.50% of logic cells | route_8 (signoff_2) | 2c9ce95 |
+| Reset in four-state simulation | no control output unknown | none over 498 edges after the minimum resets | route_8 (signoff_2) | 2c9ce95 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 18 of 20, and the three survivors proved equivalent | verify_3, verify_4 | ea70ecd |
-| Prune loop and eviction, hand-off views | additional results | views read back against the layout and the models' port arcs (views_1), prune loop report (prune_1) | route_7 | 0c89316 |
+| Hand-off views | additional results | every view built from the route_8 final database and read back; one port budget missed on the SS model (out_data[230], -17.3 ps) | route_8 (signoff_2) | 2c9ce95 |
 
 The block is flat, so the timing of the sign-off run is already flat timing,
 and no script of the project's own times it across a hierarchy.
@@ -88,7 +93,7 @@ installs pytest and calls it.
 | `model` | runs the model's tests |
 | `cases` | writes `tests/cases` again from `model/gen_cases.py` |
 | `bench`, `verify` | sign-off's design and bench checks, and with coverage and mutants |
-| `netlist`, `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `gds` | the flow stages; each reruns only when the content of its inputs changed |
+| `netlist`, `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stages; each reruns only when the content of its inputs changed, and `eco` repairs the routed database |
 | `views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC |
 | `checks` | the project's own sign-off scripts (`check-scan`, `check-xprop`, `check-outline`, `check-vt`, `check-clock`, `check-prune`) |
 | `signoff` | rebuilds the block to GDS and its views, then runs `signoff run` and the own checks |
@@ -98,8 +103,9 @@ installs pytest and calls it.
 | `formal` | SBY proofs of the mutants that the bench cannot catch (outside CI) |
 
 Make `build/` a link to a folder of your own outside the checkout if you
-want the build to survive a new checkout. `make signoff` takes about two
-hours on eight cores.
+want the build to survive a new checkout. A whole `make signoff` has not been timed in one go. For run
+route_8 detailed routing alone took 3 h 53 min on eight cores, and the
+whole sign-off run about an hour beside other work.
 
 ## Contents
 
@@ -119,22 +125,22 @@ hours on eight cores.
 
 ## Open items
 
-`signoff/pending` holds each miss of run route_7 with the state of its fix.
-In short:
+`signoff/pending` holds each miss of run route_8 with its cause. In short:
 
-- Run route_8 must finish detailed routing (the cause of its 39,630 markers
-  after the first pass, against about 28,000 in route_7, is not yet known),
-  then the ECO stage (hold at every
-  corner, slew, and the last setup), the final stage, the views and a whole
-  sign-off run with `--record`.
-- The ECO stage on the routed database (`flow/eco.mk`, `flow/eco*.tcl`:
-  repair at every corner, placement of the new cells, incremental routing,
-  figures per corner) is committed but not yet included in the Makefile
-  between `route` and `finish`, and has no run record yet.
-- The clock tree misses its spread aim: clones of scattered register groups
-  span up to 320 um (runs/route_8.rst), and the tree builder balances the
-  clone clock pins against the free registers only coarsely.
+- The ECO stage must route its 443 new cells (102 slew buffers and 341
+  hold buffers). Its incremental detailed route rose to 10,583 markers in
+  its first pass and was stopped (`runs/eco_1.rst`); the cause is not known.
+- The clock-gate clones of scattered register groups span up to 320 um,
+  which gives the clock slew, port skew and output-budget misses and the
+  missed tree aims. Clusters cut by 30 um of span, with the buffers below
+  the clones kept, are the next flow change (`runs/cts_2.rst`); they also
+  worsened setup on the out_ready path at CTS, which is not yet explained.
+- Detailed routing of route_8 took 3 h 53 min against 65 minutes for
+  route_7, with about 40% more markers after the first passes; the cause is
+  not known (`runs/route_8.rst`).
 - The output buffer lets out_data change while out_valid is low during a
   main reset (design review R5), to be fixed at the next RTL change.
 - The sign-off command's mutant check still lists the three mutants that
-  `make formal` proves equivalent (runs/verify_4.rst).
+  `make formal` proves equivalent (`runs/verify_4.rst`).
+- Release 1.0 is not made: its run on the route_8 database without the ECO
+  was stopped after 45 minutes (`runs/signoff_2.rst`).
