@@ -97,8 +97,18 @@ passed against 26)::
   FAIL  slack        29 of 37 items passed, 369 s
 
 The constrained, exceptions, sdc and clocks items of that run had not ended
-when this work landed, so the bound is not yet seen to satisfy the
-constrained check.
+when this work landed. The early run on the placed database of route_8,
+with the final constraint, passed them::
+
+  signoff run signoff/dgr.toml --early build/flow/results/asap7/dgr/base/3_place.odb --out build/signoff/early_chk
+  PASS  exceptions   3 of 3 items passed, 78 s
+  PASS  constrained  19 of 19 items passed, 78 s
+  PASS  sdc          21 of 21 items passed, 80 s
+  figures: timed_endpoints=38821 exceptions=17 excepted_endpoints=979 max_delays_ns=16.875
+
+The new bound raises the figures exceptions and max_delays_ns above those in
+runs/signoff.csv (16 and 6.875 ns), so the next whole run must be recorded
+again.
 
 The record run read the first SDC in its slack check and the false path in
 its constrained check. The release run read the false path in both.
