@@ -113,6 +113,15 @@ again.
 The record run read the first SDC in its slack check and the false path in
 its constrained check. The release run read the false path in both.
 
+Eviction latency on the netlists
+--------------------------------
+
+The gatesim check ran the workload on the synthesized and the final
+netlist, from three random starts and from all ones, eight runs in all.
+Each printed the same distribution as the RTL::
+
+  workload: eviction to first valid cycle on the survivor lane, 5135 survivors, least 4, most 4 cycles
+
 Own checks
 ----------
 

@@ -53,7 +53,7 @@ reset (check-xprop on run route_7).
 | Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 455.7 ps latest, 158.6 ps spread at SS (route_8); 344.2 ps and 51.9 ps at CTS with clusters cut by span (cts_2) | route_8, cts_2 | 2c9ce95, 1411194 |
 | SRAM clock lead at FF | at least 10 ps | 15.2 to 40.3 ps | route_8 (signoff_2) | 2c9ce95 |
 | Throughput in and out | 1.6 Gsps | 1.6 Gsps and 1.6 Gsps | verify_3 | ea70ecd |
-| Eviction to output | at most 5 cycles without backpressure | 4 cycles for all 5,135 survivors (RTL) | verify_3 | ea70ecd |
+| Eviction to output | at most 5 cycles without backpressure | 4 cycles for all 5,135 survivors, on the RTL and on the synthesized and final netlists of route_8 | verify_3, signoff_2 | ea70ecd, 2c9ce95 |
 | Window depth | 8 to 24 | 8 | synth_w16 | 361832a |
 | Size | about 50,000 cells | 53,420 synthesized, 48,999 logic cells | route_7 | 0c89316 |
 | Outline | 1.25 to 1 from 48% starting utilization, die_area_um2 at most 41,532 | die 227.88 x 182.25 um, 41,531.1 um2, core 222.48 x 177.93 um | route_8 | 08a7676 |
