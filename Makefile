@@ -57,8 +57,13 @@ route: grt
 	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --outputs $(RESULTS)/5_route.odb -- \
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-finish: eco
-	$(STAGE) finish --after eco --inputs $(FINISH_INPUTS) --outputs $(RESULTS)/6_final.odb -- \
+# The ECO stage runs only with ECO=1. Its detailed route reroutes nets that
+# the repair left alone and does not converge (runs/eco_2.rst).
+ECO ?= 0
+FINISH_AFTER = $(if $(filter 1,$(ECO)),eco,route)
+
+finish: $(FINISH_AFTER)
+	$(STAGE) finish --after $(FINISH_AFTER) --inputs $(FINISH_INPUTS) --outputs $(RESULTS)/6_final.odb -- \
 		$(ORFS) do-finish
 
 gds: finish
