@@ -6,12 +6,12 @@ dgr,cell_area_um2,8670.59
 dgr,core_area_um2,39585.9
 dgr,die_area_um2,41531.1
 dgr,excepted_endpoints,991
-dgr,exceptions,16
+dgr,exceptions,17
 dgr,hold_slack_ns,-0.032824
-dgr,max_delays_ns,6.875
+dgr,max_delays_ns,16.875
 dgr,period_ns,1.25
 dgr,power_mw,66.5914
-dgr,setup_slack_ns,-4.18081
+dgr,setup_slack_ns,-0.00169
 dgr,synth_cells,54748
-dgr,timed_endpoints,39254
+dgr,timed_endpoints,39255
 dgr,wire_length_um,713169
