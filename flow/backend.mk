@@ -8,9 +8,20 @@ export POST_CTS_TCL = $(DGR_FLOW)/post_cts.tcl
 # hundred of them, well inside the SLVT share.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
-# Clock gates are cloned to one per 24 registers, each placed at its
-# cluster and driving it without buffers.
+# The clone clock pins form a macro tree of their own, clustered by four. Its
+# default cluster diameter of 168 um gave 20 to 63 ps from a leaf buffer to
+# its clone clock pins; at 30 um that stage is 20 to 35 ps. CTS_ARGS replaces
+# the stock arguments, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 30
+
+# Clock gates are cloned to one per 24 registers and 30 um of span (width
+# plus height), each placed at its cluster. Clones of 30 um or less stayed
+# under 78 ps of clock slew at SS without their buffers (60 ps at TT is
+# about 89 ps at SS for ICGx3), and the tree builder's buffers below each
+# clone are kept, because its balance of the clone clock pins counts them.
 export DGR_GATE_SINKS = 24
+export DGR_GATE_SPAN_UM = 30
 export DGR_GATE_CELL = ICGx3_ASAP7_75t_SL
 
 # Each bank's SRAMs hang on a buffer of their own, tapped into the tree at

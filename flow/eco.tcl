@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(DGR_FLOW)/eco_timing.tcl
+source $::env(DGR_FLOW)/read_path.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
@@ -16,49 +17,6 @@ foreach scene $scenes {
 }
 
 set block [ord::get_db_block]
-set registers {DFF* SDF* DHL* DLL* ICG* ASYNC* fakeram*}
-
-proc is_register { inst } {
-  set master [[$inst getMaster] getName]
-  foreach pattern $::registers {
-    if { [string match $pattern $master] } {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Follow nets forward through logic to the registers. Returns the nets passed
-# and the registers reached.
-proc fanout_cone { start_nets } {
-  set nets [dict create]
-  set ends [dict create]
-  set queue $start_nets
-  while { [llength $queue] > 0 } {
-    set queue [lassign $queue net]
-    if { [dict exists $nets [$net getName]] } {
-      continue
-    }
-    dict set nets [$net getName] $net
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [is_register $inst] } {
-        dict set ends [$inst getName] 1
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return [list $nets $ends]
-}
-
 # Record every cell's master, place and nets, to find what each step changed.
 proc snapshot { } {
   set cells [dict create]
@@ -93,23 +51,6 @@ proc changes { before after } {
     }
   }
   return [list $added $resized $removed]
-}
-
-# The SRAM read path is every net from an SRAM read data pin up to the
-# registers it reaches.
-proc sram_read_cone { } {
-  set starts {}
-  foreach inst [$::block getInsts] {
-    if { [[$inst getMaster] getName] ne "fakeram_256x128" } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if { [string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
-        lappend starts [$iterm getNet]
-      }
-    }
-  }
-  return [fanout_cone $starts]
 }
 
 # Take the fillers out so that new cells find room, and open the global

@@ -4,55 +4,19 @@ set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(DGR_SRAM_CLOCK_CELL)]
 set lead_target [expr { $::env(DGR_SRAM_LEAD_PS) }]
 
-# Take out the buffers that the tree builder put below each clock gate, so that
-# each gate drives its cluster of registers itself. The gate then stands in for
-# a leaf buffer, and its registers arrive with the free ones.
-set removed 0
-foreach gate [$block getInsts] {
-  if { ![string match ICG* [[$gate getMaster] getName]] } {
-    continue
-  }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set nets [list $gated_net]
-  set buffers {}
-  set sinks {}
-  while { [llength $nets] } {
-    set next {}
-    foreach net $nets {
-      foreach pin [$net getITerms] {
-        if { [$pin getIoType] ne "INPUT" } {
-          continue
-        }
-        set inst [$pin getInst]
-        if { [string match BUF* [[$inst getMaster] getName]] } {
-          lappend buffers $inst
-          lappend next [[$inst findITerm Y] getNet]
-        } elseif { $net ne $gated_net } {
-          lappend sinks $pin
-        }
-      }
-    }
-    set nets $next
-  }
-  foreach pin $sinks {
-    $pin disconnect
-    $pin connect $gated_net
-  }
-  foreach buffer $buffers {
-    set net [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    if { $net ne "NULL" && [$net getITermCount] == 0 } {
-      odb::dbNet_destroy $net
-    }
-    incr removed
-  }
-}
-puts "cts: $removed buffers below the clock gates taken out"
+# The buffers that the tree builder puts below each clock gate stay in place.
+# Its balance of the clone clock pins counts them, and with them taken out the
+# gated registers arrived 17 to 24 ps ahead of the free ones.
 
 # Read the constraints again, now that the clocks are propagated, so that the
 # port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(DGR_SDC)
+
+# Time hold on the reset pins, as the shift mode does at a zero minimum input
+# delay. The functional constraints leave it out because both resets are
+# asynchronous there, and route_8 then missed it by 33 ps in shift.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 
 proc driver_of { net } {
   foreach pin [$net getITerms] {

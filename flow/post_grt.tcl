@@ -13,14 +13,43 @@ global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Repair setup only. Hold is repaired after the tree, and the hold repair here
-# stalled in runs route_1 and route_6 (-130 ps after 28 minutes, and -23 ps
-# with 735 buffers and no gain), so what is left goes to sign-off.
+# Repair setup with a margin. Route_8 left -1.7 ps on out_data[230] at SS
+# after repair to zero on the global routes.
 estimate_parasitics -global_routing
-repair_timing_helper -setup
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Repair hold on the global routes at both corners, with the SRAM read path
+# held, since its hold belongs to the clock tree. The repair after the tree
+# times placement wires only, and route_8 then missed hold by up to 16 ps at
+# FF after detailed routing. The margin of 15 ps covers the step from global
+# to detailed routes.
+source $::env(DGR_FLOW)/read_path.tcl
+lassign [sram_read_cone] read_nets read_ends
+foreach net [dict values $read_nets] {
+  $net setDoNotTouch 1
+}
+puts "grt: SRAM read path held, [dict size $read_nets] nets, [dict size $read_ends] registers"
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 15 -verbose
+foreach net [dict values $read_nets] {
+  $net setDoNotTouch 0
+}
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+
+# Repair slew once more on the legalized buffers. A wire buffer that the first
+# repair puts in an SRAM pin channel is moved up to 86 um to a row, and in the
+# trial of route_9 one on an SRAM read net was left at 365 ps of input slew at
+# SS.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
 check_placement -verbose
 
 # write the guides again for the nets that the repair changed

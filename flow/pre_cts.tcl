@@ -27,24 +27,48 @@ puts "cts: [llength $::dgr_sram_clock_pins] SRAM clock pins held off the tree"
 
 # Split each clock gate into clones that each drive one compact cluster of its
 # registers. A single gate drove up to 284 registers across the core, and the
-# tree below it arrived 100 ps after the free registers.
-set gate_sinks $::env(DGR_GATE_SINKS)
+# tree below it arrived 100 ps after the free registers. A cluster is cut
+# again while it holds more than DGR_GATE_SINKS registers or spans more than
+# DGR_GATE_SPAN_UM (width plus height), which keeps each clone's load within
+# what one gate drives under the clock slew bar.
+set ::dgr_gate_sinks $::env(DGR_GATE_SINKS)
+set ::dgr_gate_span [expr { round($::env(DGR_GATE_SPAN_UM) * [[ord::get_db_block] getDbUnitsPerMicron]) }]
 set gate_master [[ord::get_db] findMaster $::env(DGR_GATE_CELL)]
 
-proc split_sinks { sinks parts } {
-  if { $parts <= 1 } {
-    return [list $sinks]
-  }
+proc split_sinks { sinks } {
+  set gate_sinks $::dgr_gate_sinks
+  set gate_span $::dgr_gate_span
+  set count [llength $sinks]
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set span_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set span_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $count <= $gate_sinks && $span_x + $span_y <= $gate_span } {
+    return [list $sinks]
+  }
   set axis [expr { $span_x >= $span_y ? 1 : 2 }]
   set sorted [lsort -integer -index $axis $sinks]
-  set low_parts [expr { $parts / 2 }]
-  set cut [expr { [llength $sorted] * $low_parts / $parts }]
-  return [concat [split_sinks [lrange $sorted 0 [expr { $cut - 1 }]] $low_parts] \
-    [split_sinks [lrange $sorted $cut end] [expr { $parts - $low_parts }]]]
+
+  # cut by count so that the clones stay near full
+  set parts [expr { max(2, int(ceil($count / double($gate_sinks)))) }]
+  set cut [expr { $count * ($parts / 2) / $parts }]
+
+  # Cut a scattered group at its widest gap instead, where that gap is a
+  # quarter of the span limit or more. Each side keeps a quarter of the
+  # registers at least, because a clone with few loads arrives early.
+  set least [expr { max(1, $count / 4) }]
+  set widest 0
+  for { set index $least } { $index <= $count - $least } { incr index } {
+    set gap [expr { [lindex $sorted $index $axis] - [lindex $sorted [expr { $index - 1 }] $axis] }]
+    if { $gap > $widest } {
+      set widest $gap
+      set gap_cut $index
+    }
+  }
+  if { $widest * 4 >= $gate_span } {
+    set cut $gap_cut
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr { $cut - 1 }]]] [split_sinks [lrange $sorted $cut end]]]
 }
 
 set block [ord::get_db_block]
@@ -62,9 +86,8 @@ foreach name $gates {
       lappend sinks [list $pin $x $y]
     }
   }
-  set parts [expr { max(1, int(ceil([llength $sinks] / double($gate_sinks)))) }]
   $gate swapMaster $gate_master
-  set clusters [split_sinks $sinks $parts]
+  set clusters [split_sinks $sinks]
   set index 0
   foreach cluster $clusters {
     if { $index == 0 } {
@@ -93,4 +116,4 @@ foreach name $gates {
     incr index
   }
 }
-puts "cts: [llength $gates] clock gates split into [expr { [llength $gates] + $clones }], at most $gate_sinks registers each, as $::env(DGR_GATE_CELL)"
+puts "cts: [llength $gates] clock gates split into [expr { [llength $gates] + $clones }], at most $::dgr_gate_sinks registers and $::env(DGR_GATE_SPAN_UM) um each, as $::env(DGR_GATE_CELL)"
