@@ -761,13 +761,19 @@ slew bar of sign-off at every clock pin. The tree is built in three parts.
 
 * Clock gates. The RTL has 25 gates, most of them for 188 to 284 registers
   spread over up to 185 um. Before the tree is built, each gate is cloned to
-  one ICGx3_ASAP7_75t_SL per 24 registers, by splitting its registers
-  recursively along the longer side of their bounding box, and each clone is
-  placed at the centre of its cluster. After the tree is built, the buffers
-  that the tree builder put below each clone are taken out, so that every
-  clone drives its 24 registers itself and stands in the tree where a leaf
-  buffer would. In run route_7 a single gate drove a subtree of its own, and
-  its registers arrived 100 ps after the free ones.
+  ICGx3_ASAP7_75t_SL clones, each placed at the centre of its cluster. A
+  gate's registers are split recursively across the longer side of their
+  bounding box while a cluster holds more than 24 registers or spans more
+  than 30 um (width plus height). Where the widest gap between registers
+  along that side is 7.5 um or more, the cut is made at the gap, as long as
+  each side keeps a quarter of the registers. On the route_8 placement this
+  gives 318 clones. A clone of 24 registers carries about 11.5 fF of clock
+  pins, and up to 30 um of span its output stays under 80 ps of slew at SS,
+  about 10 ps inside the sign-off bar. The buffers that the tree builder puts
+  below each clone stay in place, because its balance of the clone clock
+  pins counts them. The clone clock pins are clustered by four within 30 um.
+  In run route_8 the clusters were cut by count alone, two clones spanned
+  320 um and their registers reached 568 ps of clock slew at SS.
 * Register tree. The tree builder clocks the clone clock pins and the free
   registers from the clk port with BUFx12_ASAP7_75t_SL. SLVT buffers cut the
   insertion, and with it the part of the OCV derate that the common path does
