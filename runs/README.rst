@@ -63,3 +63,14 @@ with macros. Each row names its record.
        incremental detailed route that was stopped.
    * - signoff_2.rst
      - The whole sign-off run of the routed route_8 and the release run.
+   * - eco_2.rst
+     - The ECO route tried with every guide kept: the router reroutes
+       untouched nets from its first pass, so the ECO stage leaves the
+       default chain.
+   * - release_1.rst
+     - Release 1.0 from the routed route_8 at commit a5bf3b2: the record run
+       and the release run (SIGNOFF FAIL, not signed off).
+   * - route_9.rst
+     - Clones cut by span, hold on the reset pins, hold and setup repaired
+       with margin on the global routes: clean at global routing, not yet
+       detail-routed.

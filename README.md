@@ -11,19 +11,20 @@ settings and the counters. It is one flat block on ASAP7 at 800 MHz.
 
 ![Placement of run route_8: SRAM row on the north edge, standard cells, pins](runs/route_8.png)
 
-The block is not signed off. Run route_8 carries a fix for every miss of
-run route_7 and was routed to 0 markers. Its whole sign-off run (record `runs/signoff_2.rst`,
-figures in `runs/signoff.csv`) passes function, logic, layout, DRC, LVS, IR
-drop and power, and fails on slack (hold of 13 to 16 ps in func and 27 to
-33 ps in shift on inputs and scan paths, and 1.7 ps of setup at one output),
-electrical slew and clocks (slew and port skew on clock-gate clones whose
-registers lie far apart). A shift-mode crossing miss that the run found is
-fixed in the constraints. The release run was stopped before it ended, so
-release 1.0 is not made. The ECO
-stage that repairs the hold and slew misses runs between route and finish,
-but its incremental route was stopped in this run (`runs/eco_1.rst`), so the
-sign-off figures are those of the routed database without it. Every miss
-stands in `signoff/pending` with its figure and cause.
+The block is not signed off. Release 1.0 is the routed database of run
+route_8 at commit a5bf3b2 (record `runs/release_1.rst`). Its release run
+ends in SIGNOFF FAIL with 27 checks passed: function, logic, layout, DRC,
+LVS, IR drop and power pass, and slack (hold of 13 to 16 ps in func and 27
+to 33 ps in shift on inputs, scan paths and reset pins, and 1.7 ps of setup
+at one output), clocks (slew and port skew) and electrical slew fail, each
+in `signoff/pending` with its cause. The project's own checks pass on the
+same database. The clock, skew and output misses come from clock-gate
+clones whose registers lie up to 320 um apart, and the hold misses from a
+hold repair that timed placement wires only. Run route_9 carries the fix of
+both and is clean at global routing (`runs/route_9.rst`), but it has not yet
+been detail-routed. The ECO stage on the routed database is left out of the
+default chain, because its detailed route reroutes nets it did not touch
+(`runs/eco_2.rst`).
 
 ## RTL freeze
 
@@ -50,7 +51,7 @@ reset (check-xprop on run route_7).
 | Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | all register paths met; -1.7 ps at the output budget of out_data[230] | route_8 (signoff_2) | 2c9ce95 |
 | Prune loop group | met at SS, no exception | +273.3 ps over 1,576 endpoints, no exception touches it | route_8 (signoff_2) | 2c9ce95 |
 | Hold | 8 ps uncertainty, SS to FF | SRAM read met everywhere; -14.0 ps at SS, -12.6 ps at TT, -16.0 ps at FF in func, -32.8 ps in shift (reset pins) | route_8 (signoff_2) | 2c9ce95 |
-| Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 455.7 ps latest, 158.6 ps spread at SS (route_8); 344.2 ps and 51.9 ps at CTS with clusters cut by span (cts_2) | route_8, cts_2 | 2c9ce95, 1411194 |
+| Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 455.7 ps latest, 158.6 ps spread at SS (route_8); 344.2 ps and 51.9 ps at CTS with clusters cut by span (cts_2), built in route_9, not yet routed | route_8, cts_2 | a5bf3b2, 1411194 |
 | SRAM clock lead at FF | at least 10 ps | 15.2 to 40.3 ps | route_8 (signoff_2) | 2c9ce95 |
 | Throughput in and out | 1.6 Gsps | 1.6 Gsps and 1.6 Gsps | verify_3 | ea70ecd |
 | Eviction to output | at most 5 cycles without backpressure | 4 cycles for all 5,135 survivors, on the RTL and on the synthesized and final netlists of route_8 | verify_3, signoff_2 | ea70ecd, 2c9ce95 |
@@ -63,7 +64,8 @@ reset (check-xprop on run route_7).
 | SLVT share | at most 25% of instances | 1.50% of logic cells | route_8 (signoff_2) | 2c9ce95 |
 | Reset in four-state simulation | no control output unknown | none over 498 edges after the minimum resets | route_8 (signoff_2) | 2c9ce95 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 18 of 20, and the three survivors proved equivalent | verify_3, verify_4 | ea70ecd |
-| Hand-off views | additional results | every view built from the route_8 final database and read back; one port budget missed on the SS model (out_data[230], -17.3 ps) | route_8 (signoff_2) | 2c9ce95 |
+| Hand-off views | additional results | every view built from the route_8 final database and read back; one port budget missed on the SS model (out_data[230]) | route_8 (release_1) | 274c1e9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the release run, 27 checks passed; slack, clocks and electrical open | route_8 (release_1) | a5bf3b2 |
 
 The block is flat, so the timing of the sign-off run is already flat timing,
 and no script of the project's own times it across a hierarchy.
@@ -93,7 +95,7 @@ installs pytest and calls it.
 | `model` | runs the model's tests |
 | `cases` | writes `tests/cases` again from `model/gen_cases.py` |
 | `bench`, `verify` | sign-off's design and bench checks, and with coverage and mutants |
-| `netlist`, `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stages; each reruns only when the content of its inputs changed, and `eco` repairs the routed database |
+| `netlist`, `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds` | the flow stages; each reruns only when the content of its inputs changed. `eco` repairs the routed database, and `finish` runs it only with `ECO=1` |
 | `views` | the hand-off views in `build/views`: GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC |
 | `checks` | the project's own sign-off scripts (`check-scan`, `check-xprop`, `check-outline`, `check-vt`, `check-clock`, `check-prune`) |
 | `signoff` | rebuilds the block to GDS and its views, then runs `signoff run` and the own checks |
@@ -103,9 +105,10 @@ installs pytest and calls it.
 | `formal` | SBY proofs of the mutants that the bench cannot catch (outside CI) |
 
 Make `build/` a link to a folder of your own outside the checkout if you
-want the build to survive a new checkout. A whole `make signoff` has not been timed in one go. For run
-route_8 detailed routing alone took 3 h 53 min on eight cores, and the
-whole sign-off run about an hour beside other work.
+want the build to survive a new checkout. A whole `make signoff` has not
+been timed in one go. For run route_8 detailed routing alone took 3 h 53 min
+on eight cores, and for release 1.0 finish and GDS took 8 minutes, the views
+10 minutes and a whole sign-off run 43 to 49 minutes.
 
 ## Contents
 
@@ -127,14 +130,18 @@ whole sign-off run about an hour beside other work.
 
 `signoff/pending` holds each miss of run route_8 with its cause. In short:
 
-- The ECO stage must route its 443 new cells (102 slew buffers and 341
-  hold buffers). Its incremental detailed route rose to 10,583 markers in
-  its first pass and was stopped (`runs/eco_1.rst`); the cause is not known.
-- The clock-gate clones of scattered register groups span up to 320 um,
-  which gives the clock slew, port skew and output-budget misses and the
-  missed tree aims. Clusters cut by 30 um of span, with the buffers below
-  the clones kept, are the next flow change (`runs/cts_2.rst`); they also
-  worsened setup on the out_ready path at CTS, which is not yet explained.
+- Run route_9 must be detail-routed, finished and signed off. Its flow cuts
+  the clock-gate clones by 30 um of span and repairs hold and setup with
+  margin on the global routes. At global routing it has +11.9 ps of setup,
+  +11.7 ps of hold at FF, no pin over the slew limit and 27.1 ps of worst
+  register clock slew at SS (`runs/route_9.rst`). It adds 515 hold buffers
+  against route_8, whose detailed route already took 3 h 53 min.
+- The ECO stage's detailed route reroutes nets that the repair left alone
+  and does not converge (`runs/eco_1.rst`, `runs/eco_2.rst`), so `make`
+  skips it.
+- Clock spread: 51.9 ps at CTS with the span cut against the aim of 30 ps.
+  A balance against the measured arrivals after the tree is the next step
+  (`runs/cts_2.rst`).
 - Detailed routing of route_8 took 3 h 53 min against 65 minutes for
   route_7, with about 40% more markers after the first passes; the cause is
   not known (`runs/route_8.rst`).
@@ -142,5 +149,3 @@ whole sign-off run about an hour beside other work.
   main reset (design review R5), to be fixed at the next RTL change.
 - The sign-off command's mutant check still lists the three mutants that
   `make formal` proves equivalent (`runs/verify_4.rst`).
-- Release 1.0 is not made: its run on the route_8 database without the ECO
-  was stopped after 45 minutes (`runs/signoff_2.rst`).
