@@ -37,6 +37,24 @@ What is left open:
   signoff/pending. The repair that the ECO made (102 slew buffers, 341 hold
   buffers) has to move ahead of detailed routing, to the global routes, with
   margins that cover the change from global to detailed routing.
-* Whether a separate pin access pass before the existing wires are read
-  (``detailed_route -no_pin_access`` on stored access points) would keep the
-  untouched nets was not tried.
+
+Two more tests
+--------------
+
+Both read the same placed database at eight threads.
+
+* ``detailed_route -no_pin_access``, to keep the access points that the
+  first route stored on every pin. 3,022 signal pins have none stored (the
+  new cells and the pins whose net changed), and the router stopped in its
+  set-up with an assertion (``__n < this->size()`` on its pin access
+  vector, signal 6).
+* Every net that kept its wire marked ``FIXED`` (62,536 nets, and 1,111 without a
+  wire). The first pass went exactly as in the test above (5,988 markers at
+  30%), and at 50% it stopped on the same pin,
+  ``store[0].lane_out/skid_data[72]$_DFF_P_/SE``, whose net was fixed.
+
+So the router takes up nets in its first pass whatever their wire type, and
+it computes the access points of that pin afresh and finds none, although
+the first route connected it. Why the fresh pin access fails there was not
+found. The repair therefore moves ahead of detailed routing in run route_9,
+and an ECO route on a routed database stays open.
