@@ -74,3 +74,7 @@ with macros. Each row names its record.
      - Clones cut by span, hold on the reset pins, hold and setup repaired
        with margin on the global routes: clean at global routing, not yet
        detail-routed.
+   * - views_2.rst
+     - The hand-off views of release 1.0 read back against the layout, the
+       insertion per corner, and the SS port budget of out_data[230] missed
+       on the late clone.
