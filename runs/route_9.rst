@@ -114,7 +114,42 @@ clone to its registers any more, as the 320 um ones did in
 ``route_8_clock.png``.
 
 The database was left at global routing. Detailed routing took 3 h 53 min
-at eight threads in route_8, and with 515 more hold buffers here it could
-not have ended, with finish and a sign-off run after it, before this work
-had to land. It is the next step, from the stamps as they stand
-(``make route``).
+at eight threads in route_8, and it could not have ended here, with finish
+and a sign-off run after it, before this work had to land. It is the next
+step, from the stamps as they stand (``make route``).
+
+First two passes of detailed routing
+------------------------------------
+
+To see whether the 515 more hold buffers make routing harder, the global
+routes of this run were copied to a folder of their own and routed for two
+passes only (``DETAILED_ROUTE_ARGS=-droute_end_iter 1 -verbose 1``, eight
+threads, the rest of the machine idle but for a CI rehearsal in the first
+20 minutes)::
+
+  [INFO DRT-0199]   Number of violations = 31062.
+  [INFO DRT-0267] cpu time = 03:21:01, elapsed time = 00:26:03, memory = 23072.45 (MB), peak = 25168.70 (MB)
+  [INFO DRT-0199]   Number of violations = 6310.
+  [INFO DRT-0267] cpu time = 04:13:34, elapsed time = 00:32:49, memory = 24684.07 (MB), peak = 27260.39 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - route_7
+     - route_8
+     - route_9
+   * - 0, markers (minutes)
+     - 28,300
+     - 39,630 (41.5)
+     - 31,062 (26.1)
+   * - 1, markers (minutes)
+     - 5,033
+     - 8,169 (53.9)
+     - 6,310 (32.8)
+
+The markers are of the same kinds as in route_8, mostly M2 end-of-line
+keep-outs and M2 and M3 spacing and shorts (M2 eolKeepOut 12,174 after pass
+0 and 2,871 after pass 1). Route_9 starts from fewer markers than route_8
+and clears them faster, so its detailed route should take no longer. That
+database was not kept, and the route stage of the flow starts afresh.
