@@ -135,7 +135,9 @@ on eight cores, and for release 1.0 finish and GDS took 8 minutes, the views
   margin on the global routes. At global routing it has +11.9 ps of setup,
   +11.7 ps of hold at FF, no pin over the slew limit and 27.1 ps of worst
   register clock slew at SS (`runs/route_9.rst`). It adds 515 hold buffers
-  against route_8, whose detailed route already took 3 h 53 min.
+  against route_8, but a trial of its first two detailed-route passes left
+  6,310 markers after 59 minutes, against 8,169 after 95 minutes for
+  route_8, whose whole detailed route took 3 h 53 min.
 - The ECO stage's detailed route reroutes nets that the repair left alone
   and does not converge (`runs/eco_1.rst`, `runs/eco_2.rst`), so `make`
   skips it.
