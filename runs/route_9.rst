@@ -153,3 +153,11 @@ keep-outs and M2 and M3 spacing and shorts (M2 eolKeepOut 12,174 after pass
 0 and 2,871 after pass 1). Route_9 starts from fewer markers than route_8
 and clears them faster, so its detailed route should take no longer. That
 database was not kept, and the route stage of the flow starts afresh.
+
+The two-pass database was also extracted with the platform's rules and
+timed, to see how far hold moves from the global routes to the detailed
+ones. The figures are not usable: the nets of the worst paths came out with
+a small part of their global-route capacitance (the clk port net 2.4 fF
+against 20.6 fF, the net from scan_in_buffer_7 0.5 fF against 21.1 fF), so
+that database does not yet carry a complete wire on many nets. No estimate
+of hold after detailed routing is drawn from it.
