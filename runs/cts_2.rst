@@ -383,3 +383,19 @@ Not run
 * How many cuts fell at a gap rather than by count was not counted.
 * The trials ran on the route_8 placement alone. The placement of the next
   run will differ, and with it the figures.
+
+Level balance option
+--------------------
+
+The tree builder's ``-balance_levels`` option is meant to keep the same
+number of levels on branches through clock gates, which is the level
+difference behind the gated spread (levels 8 to 10 under the clones, 9 for
+the free registers). A trial added it to the arguments of macro30 on the
+same placement. The tool reported it obsolete and built the same tree::
+
+  [WARNING CTS-0132] -balance_levels is obsolete.
+  measure: tree spread 51.9 ps, latest late arrival 344.2 ps at SS
+  measure: tree levels free 9, gated 8 9 10
+
+The spread aim therefore still needs a balance step of the project's own
+after the tree.
