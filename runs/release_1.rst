@@ -10,7 +10,7 @@ release went ahead from the best routed database, as planned for that case.
 How it was made
 ---------------
 
-In the checkout ``/work/main`` at commit 274c1e9, with the build folder kept
+In the working checkout at commit 274c1e9, with the build folder kept
 from the route_8 stages and every stage stamp valid (``make route`` kept all
 seven), the ECO stage out of the default chain (``eco_2.rst``):
 
