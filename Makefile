@@ -20,7 +20,7 @@ NETLIST_INPUTS = $(RTL) flow/config.mk flow/synth.tcl flow/scan.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/stitch.tcl flow/repair.tcl flow/post_place.tcl flow/check_place.tcl
 CTS_INPUTS = flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS = flow/backend.mk flow/pre_route.tcl flow/post_grt.tcl
+ROUTE_INPUTS = flow/backend.mk flow/pre_route.tcl flow/post_grt.tcl flow/read_path.tcl
 FINISH_INPUTS = flow/backend.mk flow/pre_final.tcl
 
 # Checks and reports read the placed database as it stands: run make place first.

@@ -7,7 +7,7 @@
 # that a second run starts again from the unrepaired database. The route
 # stage writes its fill log afresh on every run, so the log is taken as an
 # input: a route run with unchanged inputs still runs the ECO again.
-ECO_INPUTS = flow/eco.mk flow/eco*.tcl $(BUILD)/logs/asap7/dgr/base/5_3_fillcell.log
+ECO_INPUTS = flow/eco.mk flow/eco*.tcl flow/read_path.tcl $(BUILD)/logs/asap7/dgr/base/5_3_fillcell.log
 ECO_RUN = $(ORFS) RUN_LOG_NAME_STEM=5_4_eco
 
 # Extraction runs in sessions of its own, because it rewrites every wire of the
