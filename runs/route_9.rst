@@ -113,7 +113,9 @@ registers, black the SRAM taps, blue the macros). No line runs far from a
 clone to its registers any more, as the 320 um ones did in
 ``route_8_clock.png``.
 
-The database was left at global routing. Detailed routing took 3 h 53 min
+The global-route stage ran once more at commit 0885a61, which adds
+``flow/read_path.tcl`` to its inputs, with the same repair counts (101, 1,396
+and 1 buffers). The database was left at global routing. Detailed routing took 3 h 53 min
 at eight threads in route_8, and it could not have ended here, with finish
 and a sign-off run after it, before this work had to land. It is the next
 step, from the stamps as they stand (``make route``).
