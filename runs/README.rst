@@ -72,8 +72,10 @@ with macros. Each row names its record.
        and the release run (SIGNOFF FAIL, not signed off).
    * - route_9.rst
      - Clones cut by span, hold on the reset pins, hold and setup repaired
-       with margin on the global routes: clean at global routing, not yet
-       detail-routed.
+       with margin on the global routes; detailed route in 1 h 44 min and a
+       whole sign-off run: hold, clock slew, port skew and output setup
+       closed, setup (-43.4 ps) and slew (45 pins) missed on wires of over
+       100 um.
    * - views_2.rst
      - The hand-off views of release 1.0 read back against the layout, the
        insertion per corner, and the SS port budget of out_data[230] missed

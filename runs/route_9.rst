@@ -1,5 +1,5 @@
-Run route_9 through global routing
-==================================
+Run route_9
+===========
 
 Run route_9 carries the fixes for the misses of route_8 that hang off the
 clock tree and the repair before detailed routing. It changes only the tree
@@ -163,3 +163,132 @@ a small part of their global-route capacitance (the clk port net 2.4 fF
 against 20.6 fF, the net from scan_in_buffer_7 0.5 fF against 21.1 fF), so
 that database does not yet carry a complete wire on many nets. No estimate
 of hold after detailed routing is drawn from it.
+
+Detailed routing, finish and the whole sign-off run
+---------------------------------------------------
+
+``make route`` at eight threads, flow commit 0885a61, kept every stage up to
+global routing and routed the database to 0 markers in 1 h 44 min, less than
+half the time of route_8, with a peak of 28.1 GB::
+
+  [INFO DRT-0199]   Number of violations = 5170.
+  [INFO DRT-0199]   Number of violations = 214.
+  [INFO DRT-0199]   Number of violations = 7.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 13:15:16, elapsed time = 01:44:16, memory = 22806.79 (MB), peak = 27424.94 (MB)
+  Total wire length = 719025 um.
+  Total number of vias = 799532.
+
+``make gds`` (7 minutes) and ``make views`` (9 minutes) followed; every view
+loads and agrees with the final database, and the port budgets hold on the FF
+model with the top at the block's insertion. Then ``make record``, the whole
+sign-off run with ``--record`` (42 minutes)::
+
+  FAIL  slack        35 of 38 items passed, 647 s
+          fail setup/func/SS: -0.043423 ns (at least 0), out_ready[0] to store[0].lane_out/out_data[150]$_DFFE_PN_/D; 3 of 18667 endpoints miss, by 0.1117 ns in all
+          fail pending/output_setup/func/SS: nothing fails under the pending row dgr:slack:output_setup/func/SS: remove the row
+          fail pending/hold/*: nothing fails under the pending row dgr:slack:hold/*: remove the row
+  OPEN  electrical   7 of 13 items passed, 646 s
+          fail slew/func/SS: 45 pins over; worst store[0].lane_out/_2610_/A 0.5261 ns (at most 0.32), ...
+  FAIL  clocks       16 of 18 items passed, 1524 s
+          fail pending/slew/*: nothing fails under the pending row dgr:clocks:slew/*: remove the row
+          fail pending/port_skew/*: nothing fails under the pending row dgr:clocks:port_skew/*: remove the row
+  SIGNOFF FAIL dgr (not signed off): 26 passed; failed: slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+The clocks check and the hold, output-setup parts of the slack check fail
+only because their pending rows from route_8 no longer have anything to
+fail on: route_9 closes them. The rows were removed after this run, and the
+figures it wrote are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_8 (sign-off)
+     - route_9 (sign-off)
+   * - Hold in func, worst (ps), SS / TT / FF
+     - -14.0 / -12.6 / -16.0
+     - +20.3 / +10.1 / +2.0
+   * - Hold in shift, worst (ps)
+     - -32.8
+     - +2.0 at FF
+   * - Setup in func at SS (ps)
+     - -1.7 (out_data[230] output budget)
+     - -43.4 (out_ready[0] to store[0].lane_out/out_data[150], 3 endpoints, -111.7 in all)
+   * - Prune loop group at SS (ps)
+     - +273.3
+     - +264.8
+   * - Register clock slew and port skew
+     - 392.6 ps at TT on 548 pins; 115 ps on 18 port registers
+     - pass; port skew 39.7 ps, register spread 61.9 ps, latest insertion 275.4 ps
+   * - Pins over 320 ps of slew, SS / TT / FF
+     - 104 / 33 / 80
+     - 45 / 9 / 7
+   * - IR drop VSS / VDD
+     - 1.72% / 1.53%
+     - 1.68% / 1.53%
+   * - Power at TT on the workload (mW)
+     - 66.59
+     - 68.40
+   * - Standard-cell area (um2)
+     - 8,670.6
+     - 8,958.0
+
+From global to detailed routes hold at FF moved by 9.7 ps (+11.7 to +2.0),
+so the 15 ps margin was enough by 2 ps. Setup on the out_ready[0] path moved
+by 55.3 ps (+11.9 to -43.4), and the slew repair, which had left no pin
+over the limit on the global routes, ends with 45 at SS.
+
+Cause of the setup and slew misses
+----------------------------------
+
+The worst path, from the sign-off report at SS::
+
+     3   42.4534    0.0275    0.0849    1.3474 ^ rebuffer20600/Y (BUFx24_ASAP7_75t_SL)
+     1    0.5753    0.0242    0.1227    1.4701 ^ store[0].lane_out/_2519_/Y (AO221x2_ASAP7_75t_SL)
+
+The 122.7 ps before the AO221 output is mostly wire: rebuffer20600 stands at
+(100.7, 94.0) um and its loads at (210.6 to 220.2, 166 to 171) um, a net of
+196 um (half-perimeter). The worst slew pin, store[0].lane_out/_2610_/A, is
+on net20176 from place20180 (BUFx3, at 17.1, 178.7 um, next to
+store[0].sram/macro1) to the skid register of the same lane at 212.6 um:
+209 um driven by a BUFx3, 494 ps at the load in the report of the path.
+The store[0] and store[1] macros stand at the west end of the row and their
+lanes' output registers at the east edge next to out_data, so every read bit
+of those banks crosses the block. Counted on the routed database by the
+half-perimeter of each signal net: 1,070 nets over 100 um, 352 over 150 um
+and 66 over 200 um, the longest the SRAM read nets of store[0].sram/macro1
+(up to 245 um) and the buffered nets from them. Of the 45 slew pins at SS,
+28 are on nets of 104 to 209 um (half-perimeter), and 17 on nets of 50 to
+94 um driven by the QN output of an SDFHx1 register that feeds logic and the
+next register's scan input (lane_in records), at 321 to 375 ps.
+
+The estimate on the global routes reads these wires low: the repair had left
+no pin over the limit, and with no margin. The fix in run route_10 bounds the
+wires and keeps margin: the slew repair on the global routes cuts every wire
+at 100 um and keeps 20% of slew and capacitance margin (256 ps at the
+repair, which also covers the register outputs at 321 to 375 ps), setup is
+repaired with 25 ps of margin, and hold with 20 ps, from the 9.7 ps that
+hold moved here. A floorplan change was not taken: every lane's output pins
+are on the east edge, so whichever banks stand at the west end of the row
+have their reads cross the block.
+
+Pictures: ``route_9.png`` (placement after the tree, macros, cells and pins,
+wires hidden) and ``route_9_routed.png`` (the routed layout). The clock tree
+is unchanged by detailed routing and drawn in ``route_9_grt_clock.png``.
+
+Own checks
+----------
+
+``make checks`` on the same database passed (8 minutes)::
+
+  check-scan: PASS 9 chains shift through 1034/1032/1032/1037/1033/1033/1032/1033/355 stages, 8621 flops each on one chain
+  check-xprop: PASS no unknown at in_ready, out_valid, ring_out or scan_out over 498 clock edges after the minimum resets
+  check-outline: PASS die 227.88 x 182.25 um (1.2504:1), core 222.48 x 177.93 um (1.2504:1), starting utilization 48.5%
+  check-vt: PASS SLVT 3.13% of 62928 logic cells, 1.36% of 359705 with fill and taps (at most 25%)
+  check-clock: PASS SRAM clock lead at FF 25.1 ps at least (at least 10); aims: insertion 335.9 ps (met), spread 61.9 ps (missed), SRAM slew 41.7 ps (met)
+  check-prune: PASS prune_loop setup at SS: worst +264.8 ps, total 0.0 ps over 1576 endpoints, 0 failing; 0 exceptions touch it, 0 arcs disabled, 0 inputs untimed or not one-cycle
+
+The clock tree meets the insertion aim on the routed block (335.9 ps latest
+at SS, against 455.7 ps in route_8) and misses the spread aim (61.9 ps
+against 30 ps; 158.6 ps in route_8, 51.9 ps at CTS in this tree).

@@ -11,5 +11,5 @@ route_5,c4677ba,8,global route (failed),-97.7,-97.7,,0,not run,53427,,runs/route
 route_6,c4677ba-draft,8,global route (stopped),-18.0,-18.0,-23.1,0,not run,53427,,runs/route_2.rst
 route_7,0c89316,8,GDS and whole sign-off,-12.2,-12.2,-44.2,0,0,53427,19881,runs/signoff_1.rst
 route_8,ea70ecd+08a7676,8,GDS and whole sign-off (no ECO),-1.7,-1.7,-32.8,0,0,54748,19906,runs/signoff_2.rst
-route_9,ea70ecd+0885a61,8,global route,11.9,0,11.7,0,not run,54748,,runs/route_9.rst
+route_9,ea70ecd+0885a61,8,GDS and whole sign-off (no ECO),-43.4,-111.7,2.0,0,0,54748,20194,runs/route_9.rst
 release_1,a5bf3b2,8,release run on route_8 (not signed off),-1.7,-1.7,-32.8,0,0,54748,19906,runs/release_1.rst
