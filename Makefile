@@ -24,7 +24,7 @@ ROUTE_INPUTS = flow/backend.mk flow/pre_route.tcl flow/post_grt.tcl flow/read_pa
 FINISH_INPUTS = flow/backend.mk flow/pre_final.tcl
 
 # Checks and reports read the placed database as it stands: run make place first.
-.PHONY: netlist synth floorplan place cts grt route finish gds check-place report early check-floorplan image picture clock-image clean-flow
+.PHONY: netlist synth floorplan place cts grt route finish gds check-place report report-route early check-floorplan image picture clock-image clean-flow
 
 netlist:
 	$(STAGE) netlist --inputs $(NETLIST_INPUTS) --outputs $(RESULTS)/1_2_yosys.v -- \
@@ -75,6 +75,10 @@ check-place:
 
 report:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
+
+# Routed timing on extracted parasitics, before finish: run make route first.
+report-route:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=5_report run
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb

@@ -9,21 +9,24 @@ stubs and every candidate above its layer's chi-square cut, keeps the full
 the next layer's engines. A serial register ring on its own clock holds the
 settings and the counters. It is one flat block on ASAP7 at 800 MHz.
 
-![Placement of run route_8: SRAM row on the north edge, standard cells, pins](runs/route_8.png)
+![Placement of run route_9: SRAM row on the north edge, standard cells, pins](runs/route_9.png)
 
-The block is not signed off. Release 1.0 is the routed database of run
-route_8 at commit a5bf3b2 (record `runs/release_1.rst`). Its release run
-ends in SIGNOFF FAIL with 27 checks passed: function, logic, layout, DRC,
-LVS, IR drop and power pass, and slack (hold of 13 to 16 ps in func and 27
-to 33 ps in shift on inputs, scan paths and reset pins, and 1.7 ps of setup
-at one output), clocks (slew and port skew) and electrical slew fail, each
-in `signoff/pending` with its cause. The project's own checks pass on the
-same database. The clock, skew and output misses come from clock-gate
-clones whose registers lie up to 320 um apart, and the hold misses from a
-hold repair that timed placement wires only. Run route_9 carries the fix of
-both and is clean at global routing (`runs/route_9.rst`), but it has not yet
-been detail-routed. The ECO stage on the routed database is left out of the
-default chain, because its detailed route reroutes nets it did not touch
+The block is not signed off. The latest whole sign-off run is that of run
+route_9 (flow commit 0885a61, recorded with `--record` at commit 473debd,
+`runs/route_9.rst`): SIGNOFF FAIL with 26 checks passed. Function, logic,
+layout, DRC, LVS, IR drop, power, hold at every corner and mode, the clock
+checks and the output budgets pass; setup misses by 43.4 ps on three paths
+from out_ready[0] at SS, and 45 pins at SS are over the 320 ps slew limit,
+each in `signoff/pending` with its cause: nets of over 100 um whose routed
+delay the repair on the global routes under-read. Run route_10 cuts wires
+at 100 um and repairs with more margin. The run also failed on four pending
+rows of route_8 that route_9 closed, which were removed after it. The
+project's own checks pass on the same database.
+
+Release 1.0 is the routed database of run route_8 at commit a5bf3b2
+(`runs/release_1.rst`), not signed off; no release has been made from
+route_9. The ECO stage on the routed database is left out of the default
+chain, because its detailed route reroutes nets it did not touch
 (`runs/eco_2.rst`).
 
 ## RTL freeze
@@ -48,24 +51,24 @@ reset (check-xprop on run route_7).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | all register paths met; -1.7 ps at the output budget of out_data[230] | route_8 (signoff_2) | 2c9ce95 |
-| Prune loop group | met at SS, no exception | +273.3 ps over 1,576 endpoints, no exception touches it | route_8 (signoff_2) | 2c9ce95 |
-| Hold | 8 ps uncertainty, SS to FF | SRAM read met everywhere; -14.0 ps at SS, -12.6 ps at TT, -16.0 ps at FF in func, -32.8 ps in shift (reset pins) | route_8 (signoff_2) | 2c9ce95 |
-| Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 455.7 ps latest, 158.6 ps spread at SS (route_8); 344.2 ps and 51.9 ps at CTS with clusters cut by span (cts_2), built in route_9, not yet routed | route_8, cts_2 | a5bf3b2, 1411194 |
-| SRAM clock lead at FF | at least 10 ps | 15.2 to 40.3 ps | route_8 (signoff_2) | 2c9ce95 |
+| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | all register paths met but three from out_ready[0] at SS, -43.4 ps worst, -111.7 ps in all; output budgets met | route_9 | 473debd |
+| Prune loop group | met at SS, no exception | +264.8 ps over 1,576 endpoints, no exception touches it | route_9 | 473debd |
+| Hold | 8 ps uncertainty, SS to FF | met in both modes at every corner: +20.3 ps at SS, +10.1 ps at TT, +2.0 ps at FF | route_9 | 473debd |
+| Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 335.9 ps latest insertion at SS (met), 61.9 ps spread of register arrivals at SS (missed) | route_9 | 473debd |
+| SRAM clock lead at FF | at least 10 ps | 25.1 ps at least | route_9 | 473debd |
 | Throughput in and out | 1.6 Gsps | 1.6 Gsps and 1.6 Gsps | verify_3 | ea70ecd |
 | Eviction to output | at most 5 cycles without backpressure | 4 cycles for all 5,135 survivors, on the RTL and on the synthesized and final netlists of route_8 | verify_3, signoff_2 | ea70ecd, 2c9ce95 |
 | Window depth | 8 to 24 | 8 | synth_w16 | 361832a |
 | Size | about 50,000 cells | 53,420 synthesized, 48,999 logic cells | route_7 | 0c89316 |
 | Outline | 1.25 to 1 from 48% starting utilization, die_area_um2 at most 41,532 | die 227.88 x 182.25 um, 41,531.1 um2, core 222.48 x 177.93 um | route_8 | 08a7676 |
-| Scan | full scan | 8 chains of 1,032 to 1,037 flops and 355 on ring_clk, all shift on the global-routed netlist | route_8 | 08a7676 |
-| Layers | signals M1 to M7, power on M8 and M9 | routing check passes, 0 router markers; DRC and LVS pass | route_8 (signoff_2) | 2c9ce95 |
-| Static IR drop | at most 3% per rail | VDD 1.53%, VSS 1.72% on the processor's bump array | route_8 (signoff_2) | 2c9ce95 |
-| SLVT share | at most 25% of instances | 1.50% of logic cells | route_8 (signoff_2) | 2c9ce95 |
-| Reset in four-state simulation | no control output unknown | none over 498 edges after the minimum resets | route_8 (signoff_2) | 2c9ce95 |
+| Scan | full scan | 8 chains of 1,032 to 1,037 flops and 355 on ring_clk, all shift on the final netlist | route_9 | 473debd |
+| Layers | signals M1 to M7, power on M8 and M9 | routing check passes, 0 router markers; DRC and LVS pass | route_9 | 473debd |
+| Static IR drop | at most 3% per rail | VDD 1.53%, VSS 1.68% on the processor's bump array | route_9 | 473debd |
+| SLVT share | at most 25% of instances | 3.13% of logic cells | route_9 | 473debd |
+| Reset in four-state simulation | no control output unknown | none over 498 edges after the minimum resets | route_9 | 473debd |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 18 of 20, and the three survivors proved equivalent | verify_3, verify_4 | ea70ecd |
-| Hand-off views | additional results | every view built from the route_8 final database and read back; one port budget missed on the SS model (out_data[230]) | route_8 (release_1) | 274c1e9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the release run, 27 checks passed; slack, clocks and electrical open | route_8 (release_1) | a5bf3b2 |
+| Hand-off views | additional results | every view built from the route_9 final database and read back, port budgets held on the SS and FF models with the top at the block's insertion; the released views are those of route_8 (views_2) | route_9, release_1 | 0885a61, 274c1e9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record run, 26 checks passed; setup and electrical open, clocks failed only on two pending rows that route_9 closed | route_9 | 473debd |
 
 The block is flat, so the timing of the sign-off run is already flat timing,
 and no script of the project's own times it across a hierarchy.
@@ -101,7 +104,7 @@ installs pytest and calls it.
 | `signoff` | rebuilds the block to GDS and its views, then runs `signoff run` and the own checks |
 | `record` | a whole sign-off run that writes `runs/signoff.csv` |
 | `check-place`, `check-floorplan`, `early` | placement checks, floorplan and scan targets, early sign-off |
-| `report`, `image`, `picture`, `clock-image` | placed timing report, the routed layout picture, the placement picture above, and the clock tree drawn as lines |
+| `report`, `report-route`, `image`, `picture`, `clock-image` | placed timing report, routed timing on extracted parasitics before finish, the routed layout picture, the placement picture above, and the clock tree drawn as lines |
 | `formal` | SBY proofs of the mutants that the bench cannot catch (outside CI) |
 
 Make `build/` a link to a folder of your own outside the checkout if you
