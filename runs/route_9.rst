@@ -298,7 +298,7 @@ Routed timing ahead of the sign-off run
 
 ``make report-route`` (``flow/report_route.tcl``, added after this run)
 extracts the detailed-routed database with the platform's rules and times it
-with the flow's constraints, in about 15 minutes, before finish. Run on the
+with the flow's constraints, in 7 minutes, before finish. Run on the
 routed route_9 database it gives the sign-off figures within 0.3 ps::
 
   worst slack max -43.1
