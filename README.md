@@ -109,9 +109,9 @@ installs pytest and calls it.
 
 Make `build/` a link to a folder of your own outside the checkout if you
 want the build to survive a new checkout. A whole `make signoff` has not
-been timed in one go. For run route_8 detailed routing alone took 3 h 53 min
-on eight cores, and for release 1.0 finish and GDS took 8 minutes, the views
-10 minutes and a whole sign-off run 43 to 49 minutes.
+been timed in one go. On eight cores detailed routing alone took 3 h 53 min
+for run route_8 and 1 h 44 min for route_9; for route_9 finish and GDS took
+7 minutes, the views 9 minutes and the whole sign-off run 42 minutes.
 
 ## Contents
 
@@ -131,25 +131,33 @@ on eight cores, and for release 1.0 finish and GDS took 8 minutes, the views
 
 ## Open items
 
-`signoff/pending` holds each miss of run route_8 with its cause. In short:
+`signoff/pending` holds each miss of run route_9 with its cause. In short:
 
-- Run route_9 must be detail-routed, finished and signed off. Its flow cuts
-  the clock-gate clones by 30 um of span and repairs hold and setup with
-  margin on the global routes. At global routing it has +11.9 ps of setup,
-  +11.7 ps of hold at FF, no pin over the slew limit and 27.1 ps of worst
-  register clock slew at SS (`runs/route_9.rst`). It adds 515 hold buffers
-  against route_8, but a trial of its first two detailed-route passes left
-  6,310 markers after 59 minutes, against 8,169 after 95 minutes for
-  route_8, whose whole detailed route took 3 h 53 min.
+- Setup: three paths from out_ready[0] to lane 0's output registers miss by
+  up to 43.4 ps at SS after detailed routing (+11.9 ps on the global
+  routes). The buffer tree that the placement repair built from out_ready[0]
+  to the selects of lane 0's output buffer runs from the east pin to the
+  west end of the block and back, because the buffer's skid registers lie
+  near bank 0's macros and its output registers at the east edge
+  (`runs/route_9.rst`). Cutting wires at 100 um on the global routes made it
+  worse, -201.8 ps (run route_10, stopped at global routing,
+  `runs/route_10.rst`). The next step rebuilds the out_ready trees from the
+  placed loads before the repair on the global routes.
+- Electrical: 45 pins at SS over the 320 ps slew limit, on nets of 50 to
+  209 um that the estimate on the global routes read low; the slew repair
+  there had no margin.
+- Clock spread: the aim of 30 ps is missed in three routed runs (98.5 ps in
+  route_7, 158.6 ps in route_8, 61.9 ps in route_9, 51.9 ps at CTS). The
+  tree builder balances each clock-gate clone's subtree on its own, and the
+  free registers alone spread 27 ps at CTS (`runs/cts_2.rst`). It stays open
+  at 61.9 ps; it is an aim of the clock-tree design, not one of the
+  specification's limits, and the clocks check of sign-off passes.
 - The ECO stage's detailed route reroutes nets that the repair left alone
   and does not converge (`runs/eco_1.rst`, `runs/eco_2.rst`), so `make`
   skips it.
-- Clock spread: 51.9 ps at CTS with the span cut against the aim of 30 ps.
-  A balance against the measured arrivals after the tree is the next step
-  (`runs/cts_2.rst`).
 - Detailed routing of route_8 took 3 h 53 min against 65 minutes for
-  route_7, with about 40% more markers after the first passes; the cause is
-  not known (`runs/route_8.rst`).
+  route_7 and 1 h 44 min for route_9, which has more cells; the cause is not
+  known (`runs/route_8.rst`).
 - The output buffer lets out_data change while out_valid is low during a
   main reset (design review R5), to be fixed at the next RTL change.
 - The sign-off command's mutant check still lists the three mutants that
