@@ -80,3 +80,10 @@ with macros. Each row names its record.
      - The hand-off views of release 1.0 read back against the layout, the
        insertion per corner, and the SS port budget of out_data[230] missed
        on the late clone.
+   * - route_10.rst
+     - Wires cut at 100 um on the global routes: five more buffers on the
+       out_ready[0] chain, -201.8 ps at global routing; stopped.
+   * - route_11.rst
+     - The out_ready trees built again before global routing: -22.8 ps at
+       global routing; the select gate of lane 0's output buffer stands
+       150 um from its pin, so the next fix is at placement.

@@ -71,5 +71,5 @@ long critical chain. Route_10 is the second attempt at this setup miss
 the margin.
 
 The fix taken next (``route_11.rst``) removes the buffers of the out_ready
-cones before the repair on the global routes and lets the repair build them
+cones before global routing and lets the repair build them
 again from the placed loads, with slew margin but no wire cut.

@@ -18,8 +18,9 @@ layout, DRC, LVS, IR drop, power, hold at every corner and mode, the clock
 checks and the output budgets pass; setup misses by 43.4 ps on three paths
 from out_ready[0] at SS, and 45 pins at SS are over the 320 ps slew limit,
 each in `signoff/pending` with its cause: nets of over 100 um whose routed
-delay the repair on the global routes under-read. Run route_10 cuts wires
-at 100 um and repairs with more margin. The run also failed on four pending
+delay the repair on the global routes under-read. Two trials on the global
+routes after it (route_10, route_11) did not bring the setup paths back, as
+their limit is in the placement (`runs/route_11.rst`). The run also failed on four pending
 rows of route_8 that route_9 closed, which were removed after it. The
 project's own checks pass on the same database.
 
@@ -135,17 +136,20 @@ for run route_8 and 1 h 44 min for route_9; for route_9 finish and GDS took
 
 - Setup: three paths from out_ready[0] to lane 0's output registers miss by
   up to 43.4 ps at SS after detailed routing (+11.9 ps on the global
-  routes). The buffer tree that the placement repair built from out_ready[0]
-  to the selects of lane 0's output buffer runs from the east pin to the
-  west end of the block and back, because the buffer's skid registers lie
-  near bank 0's macros and its output registers at the east edge
-  (`runs/route_9.rst`). Cutting wires at 100 um on the global routes made it
-  worse, -201.8 ps (run route_10, stopped at global routing,
-  `runs/route_10.rst`). The next step rebuilds the out_ready trees from the
-  placed loads before the repair on the global routes.
+  routes). The path runs from the east pin 150 um west to the gate that
+  combines out_ready[0] with the state of lane 0's output buffer, which the
+  placement put between the buffer's skid registers by bank 0's macros and
+  its output registers at the east edge, and 150 um back. Three attempts
+  after the clock tree missed: 10 ps of repair margin (route_9), wires cut
+  at 100 um (route_10, -201.8 ps at global routing) and the out_ready trees
+  built again (route_11, -22.8 ps at global routing); see
+  `runs/route_9.rst`, `runs/route_10.rst`, `runs/route_11.rst`. The limit
+  is in the placement, and the next attempt is a placement run that keeps
+  each lane's output-buffer select logic by its pins.
 - Electrical: 45 pins at SS over the 320 ps slew limit, on nets of 50 to
   209 um that the estimate on the global routes read low; the slew repair
-  there had no margin.
+  there had no margin. With 20% of margin no pin was over the limit at
+  global routing in route_11; not yet carried through detailed routing.
 - Clock spread: the aim of 30 ps is missed in three routed runs (98.5 ps in
   route_7, 158.6 ps in route_8, 61.9 ps in route_9, 51.9 ps at CTS). The
   tree builder balances each clock-gate clone's subtree on its own, and the
