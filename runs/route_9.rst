@@ -271,7 +271,9 @@ repair, which also covers the register outputs at 321 to 375 ps), setup is
 repaired with 25 ps of margin, and hold with 20 ps, from the 9.7 ps that
 hold moved here. A floorplan change was not taken: every lane's output pins
 are on the east edge, so whichever banks stand at the west end of the row
-have their reads cross the block.
+have their reads cross the block. Run route_10 (``route_10.rst``) showed that the wire cut
+makes the out_ready[0] path worse, and run route_11 (``route_11.rst``) that
+the path's limit is the place of lane 0's output-buffer select gate.
 
 Pictures: ``route_9.png`` (placement after the tree, macros, cells and pins,
 wires hidden) and ``route_9_routed.png`` (the routed layout). The clock tree
