@@ -61,6 +61,7 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(DGR_FLOW)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DGR_FLOW)/stitch.tcl
 export POST_RESIZE_TCL = $(DGR_FLOW)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DGR_FLOW)/post_place.tcl

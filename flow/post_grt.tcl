@@ -6,17 +6,23 @@
 # wire buffers in the channel.
 set displacement {30 90}
 
-# repair slew and capacitance
+# Repair slew and capacitance with 20% of margin. Route_9 repaired to the
+# limit on the global-route estimate and ended with 45 pins over 320 ps at SS
+# after detailed routing, on nets of 50 to 209 um; with 20% of margin the
+# trial of route_11 left no pin over the limit on the global routes.
+set design_margin {-slew_margin 20 -cap_margin 20 -verbose}
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design {*}$design_margin
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Repair setup with a margin. Route_8 left -1.7 ps on out_data[230] at SS
-# after repair to zero on the global routes.
+# after repair to zero on the global routes, and in route_9 the out_ready[0]
+# path lost 55 ps from the global to the detailed routes, with 10 ps of
+# margin. The margin is 25 ps, as in the trials of route_10 and route_11.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
@@ -24,8 +30,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Repair hold on the global routes at both corners, with the SRAM read path
 # held, since its hold belongs to the clock tree. The repair after the tree
 # times placement wires only, and route_8 then missed hold by up to 16 ps at
-# FF after detailed routing. The margin of 15 ps covers the step from global
-# to detailed routes.
+# FF after detailed routing. Route_9, with 15 ps of margin, lost 9.7 ps of
+# hold slack from the global to the detailed routes and ended at +2.0 ps at
+# FF; the margin is 20 ps.
 source $::env(DGR_FLOW)/read_path.tcl
 lassign [sram_read_cone] read_nets read_ends
 foreach net [dict values $read_nets] {
@@ -33,7 +40,7 @@ foreach net [dict values $read_nets] {
 }
 puts "grt: SRAM read path held, [dict size $read_nets] nets, [dict size $read_ends] registers"
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 20 -verbose
 foreach net [dict values $read_nets] {
   $net setDoNotTouch 0
 }
@@ -46,7 +53,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # trial of route_9 one on an SRAM read net was left at 365 ps of input slew at
 # SS.
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design {*}$design_margin
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt

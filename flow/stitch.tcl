@@ -1,5 +1,10 @@
 # scan chain stitching by location
 
+# let the lane state registers seeded before global placement go
+source $::env(DGR_FLOW)/read_path.tcl
+source $::env(DGR_FLOW)/lane_seed.tcl
+lane_seed_release
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains_on_clk 8
