@@ -676,7 +676,12 @@ The bank controllers sit under their channels. The window columns and the
 prune array fill the middle of the logic area below the macro row. The prune
 array is placed as a grid of four arrival rows by W entry columns, with each
 entry's flops beside its column. The input lanes sit along the west edge and
-the output buffers along the east edge, lane 0 to the north on both. The
+the output buffers along the east edge, lane 0 to the north on both. The flow
+holds each lane's 256 output registers in the rows of their pins, and the
+lane's out_valid, load and transfer count registers in the rows of its
+out_ready pin, through global placement, and lets them go after it, so that
+out_ready selects hold or take next to its pin (run route_12; in route_9 the
+placer had left 163 of lane 0's output registers west of bank 0). The
 write mux sits at the west edge, so each bank gets a 256-bit bus of its own. The
 2,048 write and read data wires cross the die from west to east, about 1,024
 across any vertical cut, on M4 in the logic area and M6 over the macros.
