@@ -69,6 +69,15 @@ Changes against route_9
   lane seed: 1052 registers seeded, west to x 213.52 um
   lane seed: 1052 registers released
 
+The hook's stops were each seen to fail once, on the database of this run
+before global placement, with three bad inputs made in a scratch session (a
+release with nothing seeded, the state patterns without loaded*, one output
+register cut from its pin)::
+
+  [ERROR FLW-0946] lane seed: 0 registers released, 1052 expected
+  [ERROR FLW-0941] lane seed: lane 0 has 256 output and 5 state registers, 256 and 7 expected
+  [ERROR FLW-0942] lane seed: store\[2\].lane_out\/out_data\[104\]$_DFFE_PN_ drives no out_data port
+
 Placement, clock tree and global routing
 ----------------------------------------
 
