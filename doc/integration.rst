@@ -14,6 +14,13 @@ some clock-gate clones drive registers up to 320 um apart and the hold
 repair timed placement wires only. The misses that concern you are listed
 under Open points.
 
+The latest routed run is route_12 (flow commit 51e8822, same RTL), which
+is not released. Its whole sign-off run ends in SIGNOFF FAIL on one hold
+path at FF (scan_in[1], -0.9 ps) and 7 pins over the slew limit at SS;
+setup, clock slew, port skew and the output budgets pass there, and its
+views were built and read back (``runs/route_12.rst``). The figures below
+are those of release 1.0 unless a line names route_12.
+
 ``make views`` writes the views below into ``build/views`` from the final
 database, reads each one back and compares it with the layout, and ``make
 signoff`` builds them as part of a whole rebuild. The views of release 1.0

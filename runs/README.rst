@@ -87,3 +87,8 @@ with macros. Each row names its record.
      - The out_ready trees built again before global routing: -22.8 ps at
        global routing; the select gate of lane 0's output buffer stands
        150 um from its pin, so the next fix is at placement.
+   * - route_12.rst
+     - Each lane's output registers seeded by its pins before global
+       placement: the out_ready[0] setup miss closed (+20.7 ps at SS after
+       detailed routing); hold -0.9 ps at FF on scan_in[1] and 7 slew pins
+       at SS left, with the global-to-routed drift of each.

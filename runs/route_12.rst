@@ -139,6 +139,156 @@ ps at SS on the global routes)::
 Two hold buffers stand at the out_ready[0] input (60 ps of the path),
 put there by the hold repair for the port's minimum input delay.
 
-The placement picture (``route_12.png``) shows the east strip of output
+The placement picture (``route_12.png``; the routed wiring in
+``route_12_routed.png`` and the clock tree in ``route_12_clock.png``, both of
+the final database) shows the east strip of output
 registers from y = 40 to 145 um, narrower and denser than in ``route_9.png``,
 where lane 0's registers also filled a strip at the west edge.
+
+Detailed routing, finish and the whole sign-off run
+---------------------------------------------------
+
+The chain went on from the global routes without a stop (the judged setup
+and hold were over the bar that the chain script set, -10 ps and 0 ps).
+``make route`` at eight threads routed the database to 0 markers in
+1 h 52 min with a peak of 28.1 GB, in the same passes as route_9::
+
+  [INFO DRT-0199]   Number of violations = 31350.
+  [INFO DRT-0199]   Number of violations = 6530.
+  [INFO DRT-0199]   Number of violations = 5461.
+  [INFO DRT-0199]   Number of violations = 274.
+  [INFO DRT-0199]   Number of violations = 29.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 13:56:22, elapsed time = 01:52:18, memory = 24356.48 (MB), peak = 28100.30 (MB)
+  Total wire length = 720738 um.
+  Total number of vias = 800917.
+
+``make report-route`` (routed database, the platform's extraction rules,
+the flow's constraints) read setup +24.7 ps (out_ready[0] to
+store[0].lane_out/out_data[168]) and hold -3.3 ps at FF (scan_in[1]), with
+7 pins over the slew limit at SS and 2 at FF. ``make gds`` (finish and GDS,
+6 minutes) and ``make views`` (8 minutes) followed; every view loads and
+agrees with the final database (LEF 2,095 ports, netlists 63,797 and
+365,514 instances, the SS and FF models within 1% or 2 ps of the block on
+44 figures each, and the port budgets hold on both models with the top's
+registers at the block's insertion: 0 of 12 worst paths miss). Then ``make record``, the whole sign-off run with
+``--record`` (42 minutes)::
+
+  PASS  clocks       16 of 16 items passed, 1532 s
+  OPEN  electrical   7 of 13 items passed, 697 s
+          fail slew/func/SS: 7 pins over; worst store[0].lane_out/_2428_/A 0.3996 ns (at most 0.32), store[0].lane_out/skid_data[169]$_DFF_P_/D 0.3996 ns (at most 0.32)
+          fail slew/func/TT: 2 pins over; worst store[0].lane_out/_2428_/A 0.3517 ns (at most 0.32), ...
+          fail slew/func/FF: 2 pins over; worst store[0].lane_out/_2428_/A 0.3274 ns (at most 0.32), ...
+  FAIL  slack        34 of 37 items passed, 698 s
+          fail hold/func/FF: -0.000878 ns (at least 0), scan_in[1] to store[0].bank/waiting[118]$_SDFF_PP0_/SI; 1 of 18532 endpoints miss, by 0.000878 ns in all
+          fail hold/shift/FF: -0.000878 ns (at least 0), scan_in[1] to store[0].bank/waiting[118]$_SDFF_PP0_/SI; 1 of 18526 endpoints miss, by 0.000878 ns in all
+          fail pending/setup/func/SS: nothing fails under the pending row dgr:slack:setup/func/SS: remove the row
+  SIGNOFF FAIL dgr (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+(the shift-mode slew lines, the same as func, are left out above.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off run)
+     - route_9
+     - route_12
+   * - Setup at SS, func (ps)
+     - -43.4, 3 endpoints (out_ready[0])
+     - +20.7 (out_ready[0] to store[0].lane_out/out_data[168])
+   * - Setup at TT / FF, func (ps)
+     - not noted
+     - +156.1 / +232.8
+   * - Output setup at SS (ps)
+     - met
+     - +299.4 (out_valid[1])
+   * - Hold at SS / TT / FF (ps)
+     - +20.3 / +10.1 / +2.0
+     - +15.1 / +5.8 / -0.9 (scan_in[1], one endpoint, both modes)
+   * - Pins over the 320 ps slew limit, SS / TT / FF
+     - 45 / 9 / 7
+     - 7 / 2 / 2 (worst 399.6 ps at SS)
+   * - Mean clock arrival at SS, register spread, port skew (ps)
+     - 275.4, 61.9, 39.7
+     - 256.2, 40.3, 20.4
+   * - Register clock pin slew at TT, worst (ps)
+     - not noted
+     - 17.6
+   * - Static IR drop, VSS / VDD
+     - 1.68% / 1.53%
+     - 1.69% / 1.54% (store[3].sram/macro0)
+   * - Power (workload, TT)
+     - 68.40 mW
+     - 68.34 mW
+   * - Standard-cell area
+     - 8,958.0 um2
+     - 8,960.5 um2
+   * - Wire length
+     - 719,026 um
+     - 720,739 um
+
+``make checks`` on the same database passed all six of the project's own
+checks::
+
+  check-scan: PASS 9 chains shift through 1034/1032/1032/1037/1033/1033/1031/1034/355 stages, 8621 flops each on one chain
+  check-xprop: PASS no unknown at in_ready, out_valid, ring_out or scan_out over 498 clock edges after the minimum resets
+  check-outline: PASS die 227.88 x 182.25 um (1.2504:1), core 222.48 x 177.93 um (1.2504:1), starting utilization 48.5%
+  check-vt: PASS SLVT 2.88% of 63789 logic cells, 1.20% of 365506 with fill and taps (at most 25%)
+  check-clock: PASS SRAM clock lead at FF 21.8 ps at least (at least 10); aims: insertion 295.6 ps (met), spread 40.3 ps (missed), SRAM slew 39.6 ps (met)
+  check-prune: PASS prune_loop setup at SS: worst +347.4 ps, total 0.0 ps over 1574 endpoints, 0 failing; 0 exceptions touch it, 0 arcs disabled, 0 inputs untimed or not one-cycle
+
+The setup miss of route_9 is closed: the out_ready[0] path now has +20.7 ps
+at SS after detailed routing, against +39.3 ps on the global routes, so it
+lost 19 ps from global to detailed routes (55 ps in route_9, where its
+wires were 300 um). The pending row for it was removed after this run. The
+register spread at SS fell from 61.9 to 40.3 ps, which is still over the
+aim of 30 ps.
+
+What is left, and why
+---------------------
+
+Both misses were read on the routed database against its global routes,
+timed in two sessions with the same script: the global-routed database on
+``estimate_parasitics -global_routing``, and the routed one on the
+extraction of ``make report-route``, both with the flow's constraints.
+
+Hold. Over the 943 endpoints that are in both lists of the 400 worst hold
+paths of each path group at FF, the slack fell from global to detailed routes by 2.1 ps at the median on
+paths from registers (11.0 ps at most) and by 4.2 ps at the median on paths
+from the input ports (23.4 ps at most). The one miss is the largest::
+
+     routed  global  start                              end
+       -3.3    20.1  scan_in[1]                         store[0].bank/waiting[118]$_SDFF_PP0_/SI
+        9.5    20.8  ring_rst_n                         ring_reset/pin_sync/meta$_DFF_P_/D
+       10.2    20.6  ring_capture                       ring/capture_toggle$_SDFF_PP0_/D
+
+On the global routes the net from scan_in[1]'s input buffer to the
+register carried 17.2 fF and 29.1 ps of wire delay at FF; extracted it
+carries 8.2 fF and 12.1 ps, so the data path got 24 ps faster, while the
+launch and capture clock arrivals fell by 24 and 30 ps. The south-edge ports sit next to the
+first registers they feed, and the global route reads their short nets
+long. The next attempt repairs hold once more after the global repair with
+more margin on the paths from the input ports alone (every other net held),
+and keeps 20 ps elsewhere.
+
+Slew. The global-route estimate had no pin over 256 ps (the limit less
+20%), while the extraction has 7 pins over 320 ps at SS, on four nets::
+
+   routed  global  pin
+    399.6   236.4  store[0].lane_out/skid_data[169]$_DFF_P_/D
+    335.3   243.3  store[0].lane_out/skid_data[168]$_DFF_P_/D
+    329.6   217.1  lane_in/bank[2].record[139]$_DFF_P_/D
+    326.3   <200   store[0].lane_out/skid_data[111]$_DFF_P_/D
+
+Each is a net of 145 to 205 um driven by a BUFx2 or BUFx3 (place19843,
+place19844, place16977, place20016) that stands at x = 17 um, in the rows
+west of the macro row; three carry bank 0's SRAM read data to lane 0's skid
+registers, now at the east edge, and one a lane_in record to bank 2. The
+wire capacitance of the first is 39.2 fF on the global route and 52.6 fF
+extracted. Over the 349 pins above 250 ps after extraction the slew is up
+to 1.69 times its global-route estimate, so a repair on the global routes
+has to aim at 320 / 1.69 = 189 ps, a margin of 42%. That is the next
+attempt for slew.
+
+Both attempts are flow changes in the hook after global routing, so the
+next run starts from this run's clock tree.

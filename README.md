@@ -9,26 +9,27 @@ stubs and every candidate above its layer's chi-square cut, keeps the full
 the next layer's engines. A serial register ring on its own clock holds the
 settings and the counters. It is one flat block on ASAP7 at 800 MHz.
 
-![Placement of run route_9: SRAM row on the north edge, standard cells, pins](runs/route_9.png)
+![Placement of run route_12: SRAM row on the north edge, standard cells, pins](runs/route_12.png)
 
 The block is not signed off. The latest whole sign-off run is that of run
-route_9 (flow commit 0885a61, recorded with `--record` at commit 473debd,
-`runs/route_9.rst`): SIGNOFF FAIL with 26 checks passed. Function, logic,
-layout, DRC, LVS, IR drop, power, hold at every corner and mode, the clock
-checks and the output budgets pass; setup misses by 43.4 ps on three paths
-from out_ready[0] at SS, and 45 pins at SS are over the 320 ps slew limit,
-each in `signoff/pending` with its cause: nets of over 100 um whose routed
-delay the repair on the global routes under-read. Two trials on the global
-routes after it (route_10, route_11) did not bring the setup paths back, as
-their limit is in the placement (`runs/route_11.rst`). The run also failed on four pending
-rows of route_8 that route_9 closed, which were removed after it. The
+route_12 (flow commit 51e8822, RTL ea70ecd, recorded with `--record`,
+`runs/route_12.rst`): SIGNOFF FAIL with 27 checks passed. Function, logic,
+layout, DRC, LVS, IR drop, power, setup at every corner, the clock checks
+and the output budgets pass. Hold misses by 0.9 ps at FF on one scan input
+path (scan_in[1]), and 7 pins at SS are over the 320 ps slew limit, each in
+`signoff/pending` with its cause: the step from the global-route estimate
+to the extracted routes, which is larger on the nets from the south-edge
+input ports (hold) and on nets of 145 to 205 um (slew) than the repair
+margins on the global routes allowed for. The setup miss of route_9 at
+out_ready[0] is closed: each lane's output registers are now held by their
+pins through global placement, and the path has +20.7 ps at SS. The
 project's own checks pass on the same database.
 
 Release 1.0 is the routed database of run route_8 at commit a5bf3b2
 (`runs/release_1.rst`), not signed off; no release has been made from
-route_9. The ECO stage on the routed database is left out of the default
-chain, because its detailed route reroutes nets it did not touch
-(`runs/eco_2.rst`).
+route_9 or route_12. The ECO stage on the routed database is left out of
+the default chain, because its detailed route reroutes nets it did not
+touch (`runs/eco_2.rst`).
 
 ## RTL freeze
 
@@ -52,24 +53,24 @@ reset (check-xprop on run route_7).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | all register paths met but three from out_ready[0] at SS, -43.4 ps worst, -111.7 ps in all; output budgets met | route_9 | 473debd |
-| Prune loop group | met at SS, no exception | +264.8 ps over 1,576 endpoints, no exception touches it | route_9 | 473debd |
-| Hold | 8 ps uncertainty, SS to FF | met in both modes at every corner: +20.3 ps at SS, +10.1 ps at TT, +2.0 ps at FF | route_9 | 473debd |
-| Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 335.9 ps latest insertion at SS (met), 61.9 ps spread of register arrivals at SS (missed) | route_9 | 473debd |
-| SRAM clock lead at FF | at least 10 ps | 25.1 ps at least | route_9 | 473debd |
+| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | met at SS, TT and FF: +20.7 ps at SS (out_ready[0] to lane 0's output registers); output budgets met, +299.4 ps at SS | route_12 | 51e8822 |
+| Prune loop group | met at SS, no exception | +347.4 ps over 1,574 endpoints, no exception touches it | route_12 | 51e8822 |
+| Hold | 8 ps uncertainty, SS to FF | +15.1 ps at SS, +5.8 ps at TT; missed at FF by 0.9 ps on one endpoint (scan_in[1]), both modes | route_12 | 51e8822 |
+| Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 295.6 ps latest insertion at SS (met), 40.3 ps spread of register arrivals at SS (missed) | route_12 | 51e8822 |
+| SRAM clock lead at FF | at least 10 ps | 21.8 ps at least | route_12 | 51e8822 |
 | Throughput in and out | 1.6 Gsps | 1.6 Gsps and 1.6 Gsps | verify_3 | ea70ecd |
 | Eviction to output | at most 5 cycles without backpressure | 4 cycles for all 5,135 survivors, on the RTL and on the synthesized and final netlists of route_8 | verify_3, signoff_2 | ea70ecd, 2c9ce95 |
 | Window depth | 8 to 24 | 8 | synth_w16 | 361832a |
 | Size | about 50,000 cells | 53,420 synthesized, 48,999 logic cells | route_7 | 0c89316 |
 | Outline | 1.25 to 1 from 48% starting utilization, die_area_um2 at most 41,532 | die 227.88 x 182.25 um, 41,531.1 um2, core 222.48 x 177.93 um | route_8 | 08a7676 |
-| Scan | full scan | 8 chains of 1,032 to 1,037 flops and 355 on ring_clk, all shift on the final netlist | route_9 | 473debd |
-| Layers | signals M1 to M7, power on M8 and M9 | routing check passes, 0 router markers; DRC and LVS pass | route_9 | 473debd |
-| Static IR drop | at most 3% per rail | VDD 1.53%, VSS 1.68% on the processor's bump array | route_9 | 473debd |
-| SLVT share | at most 25% of instances | 3.13% of logic cells | route_9 | 473debd |
-| Reset in four-state simulation | no control output unknown | none over 498 edges after the minimum resets | route_9 | 473debd |
+| Scan | full scan | 8 chains of 1,031 to 1,037 flops and 355 on ring_clk, all shift on the final netlist | route_12 | 51e8822 |
+| Layers | signals M1 to M7, power on M8 and M9 | routing check passes, 0 router markers; DRC and LVS pass | route_12 | 51e8822 |
+| Static IR drop | at most 3% per rail | VDD 1.54%, VSS 1.69% on the processor's bump array | route_12 | 51e8822 |
+| SLVT share | at most 25% of instances | 2.88% of logic cells | route_12 | 51e8822 |
+| Reset in four-state simulation | no control output unknown | none over 498 edges after the minimum resets | route_12 | 51e8822 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 18 of 20, and the three survivors proved equivalent | verify_3, verify_4 | ea70ecd |
-| Hand-off views | additional results | every view built from the route_9 final database and read back, port budgets held on the SS and FF models with the top at the block's insertion; the released views are those of route_8 (views_2) | route_9, release_1 | 0885a61, 274c1e9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record run, 26 checks passed; setup and electrical open, clocks failed only on two pending rows that route_9 closed | route_9 | 473debd |
+| Hand-off views | additional results | every view built from the route_12 final database and read back, the SS and FF models within 1% or 2 ps of the block on 44 figures each, port budgets held on both with the top at the block's insertion; the released views are those of route_8 (views_2) | route_12, release_1 | 51e8822, 274c1e9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record run, 27 checks passed; hold at FF (-0.9 ps, one endpoint) and slew (7 pins at SS) open | route_12 | 51e8822 |
 
 The block is flat, so the timing of the sign-off run is already flat timing,
 and no script of the project's own times it across a hierarchy.
@@ -110,9 +111,11 @@ installs pytest and calls it.
 
 Make `build/` a link to a folder of your own outside the checkout if you
 want the build to survive a new checkout. A whole `make signoff` has not
-been timed in one go. On eight cores detailed routing alone took 3 h 53 min
-for run route_8 and 1 h 44 min for route_9; for route_9 finish and GDS took
-7 minutes, the views 9 minutes and the whole sign-off run 42 minutes.
+been timed in one go. On eight cores, run route_12 took 14 minutes from
+synthesis through placement, 9 minutes for the clock tree, 23 minutes for
+global routing and its repair, 1 h 52 min for detailed routing, 6 minutes
+for finish and GDS, 8 minutes for the views and 42 minutes for the whole
+sign-off run (detailed routing alone took 3 h 53 min for run route_8).
 
 ## Contents
 
@@ -132,36 +135,38 @@ for run route_8 and 1 h 44 min for route_9; for route_9 finish and GDS took
 
 ## Open items
 
-`signoff/pending` holds each miss of run route_9 with its cause. In short:
+`signoff/pending` holds each miss of run route_12 with its cause. In short:
 
-- Setup: three paths from out_ready[0] to lane 0's output registers miss by
-  up to 43.4 ps at SS after detailed routing (+11.9 ps on the global
-  routes). The path runs from the east pin 150 um west to the gate that
-  combines out_ready[0] with the state of lane 0's output buffer, which the
-  placement put between the buffer's skid registers by bank 0's macros and
-  its output registers at the east edge, and 150 um back. Three attempts
-  after the clock tree missed: 10 ps of repair margin (route_9), wires cut
-  at 100 um (route_10, -201.8 ps at global routing) and the out_ready trees
-  built again (route_11, -22.8 ps at global routing); see
-  `runs/route_9.rst`, `runs/route_10.rst`, `runs/route_11.rst`. The limit
-  is in the placement, and the next attempt is a placement run that keeps
-  each lane's output-buffer select logic by its pins.
-- Electrical: 45 pins at SS over the 320 ps slew limit, on nets of 50 to
-  209 um that the estimate on the global routes read low; the slew repair
-  there had no margin. With 20% of margin no pin was over the limit at
-  global routing in route_11; not yet carried through detailed routing.
-- Clock spread: the aim of 30 ps is missed in three routed runs (98.5 ps in
-  route_7, 158.6 ps in route_8, 61.9 ps in route_9, 51.9 ps at CTS). The
-  tree builder balances each clock-gate clone's subtree on its own, and the
-  free registers alone spread 27 ps at CTS (`runs/cts_2.rst`). It stays open
-  at 61.9 ps; it is an aim of the clock-tree design, not one of the
+- Hold: one path from scan_in[1] to a scan input of bank 0 misses by 0.9 ps
+  at FF in both modes (+20.1 ps on the global routes). Its short net from
+  the port's input buffer reads 17.2 fF on the global route and 8.2 fF
+  extracted; paths from the input ports lost up to 23.4 ps from global to
+  detailed routes, paths from registers up to 11.0 ps, against a repair
+  margin of 20 ps. The next attempt adds hold margin on the paths from the
+  input ports alone (`runs/route_12.rst`).
+- Electrical: 7 pins at SS over the 320 ps slew limit (2 at TT and FF),
+  worst 399.6 ps, on four nets of 145 to 205 um driven by small buffers at
+  the west end (bank 0's SRAM read data to lane 0's skid registers, and a
+  lane_in record). The extracted slew is up to 1.69 times the global-route
+  estimate, and the repair there kept 20% of margin; route_9, with none,
+  left 45 pins. The next attempt keeps 42%.
+- Setup is closed in route_12 (+20.7 ps at SS): the out_ready[0] path of
+  route_9 (-43.4 ps) ran 150 um out and back because 163 of lane 0's output
+  registers and its state registers were placed at the west end; three
+  attempts on the global routes did not bring it back (route_9, route_10,
+  route_11), and the placement fix of route_12 did.
+- Clock spread: the aim of 30 ps is missed in four routed runs (98.5 ps in
+  route_7, 158.6 ps in route_8, 61.9 ps in route_9, 40.3 ps in route_12).
+  The tree builder balances each clock-gate clone's subtree on its own, and
+  the free registers alone spread 27 ps at CTS on the route_8 placement
+  (`runs/cts_2.rst`). It is an aim of the clock-tree design, not one of the
   specification's limits, and the clocks check of sign-off passes.
 - The ECO stage's detailed route reroutes nets that the repair left alone
   and does not converge (`runs/eco_1.rst`, `runs/eco_2.rst`), so `make`
   skips it.
 - Detailed routing of route_8 took 3 h 53 min against 65 minutes for
-  route_7 and 1 h 44 min for route_9, which has more cells; the cause is not
-  known (`runs/route_8.rst`).
+  route_7, 1 h 44 min for route_9 and 1 h 52 min for route_12, which have
+  more cells; the cause is not known (`runs/route_8.rst`).
 - The output buffer lets out_data change while out_valid is low during a
   main reset (design review R5), to be fixed at the next RTL change.
 - The sign-off command's mutant check still lists the three mutants that
