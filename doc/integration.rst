@@ -14,12 +14,16 @@ some clock-gate clones drive registers up to 320 um apart and the hold
 repair timed placement wires only. The misses that concern you are listed
 under Open points.
 
-The latest routed run is route_12 (flow commit 51e8822, same RTL), which
-is not released. Its whole sign-off run ends in SIGNOFF FAIL on one hold
-path at FF (scan_in[1], -0.9 ps) and 7 pins over the slew limit at SS;
-setup, clock slew, port skew and the output budgets pass there, and its
-views were built and read back (``runs/route_12.rst``). The figures below
-are those of release 1.0 unless a line names route_12.
+Release 1.1 (``runs/release_2.rst``) replaces it: the routed database of
+run route_12 (flow commit 51e8822, same RTL, release commit 2577602). Its
+release run ends in SIGNOFF FAIL on one hold path at FF (scan_in[1],
+-0.9 ps) and 7 pins over the slew limit at SS; setup, clock slew, port skew
+and the output budgets pass, and its views were built and read back
+(``runs/route_12.rst``). The pins, edges, layers, budgets, clocks, resets
+and supplies below are the same in both releases. The scan chain lengths
+(1,031 to 1,037 and 355 flops in route_12) and the timing and power figures
+below are those of release 1.0 unless a line names route_12; the latter
+have not been measured again on release 1.1 beyond ``runs/route_12.rst``.
 
 ``make views`` writes the views below into ``build/views`` from the final
 database, reads each one back and compares it with the layout, and ``make

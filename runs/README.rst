@@ -92,3 +92,6 @@ with macros. Each row names its record.
        placement: the out_ready[0] setup miss closed (+20.7 ps at SS after
        detailed routing); hold -0.9 ps at FF on scan_in[1] and 7 slew pins
        at SS left, with the global-to-routed drift of each.
+   * - release_2.rst
+     - Release 1.1 from the routed route_12 at commit 2577602: the release
+       run (SIGNOFF FAIL on one hold path and 7 slew pins, not signed off).

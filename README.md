@@ -25,9 +25,10 @@ out_ready[0] is closed: each lane's output registers are now held by their
 pins through global placement, and the path has +20.7 ps at SS. The
 project's own checks pass on the same database.
 
-Release 1.0 is the routed database of run route_8 at commit a5bf3b2
-(`runs/release_1.rst`), not signed off; no release has been made from
-route_9 or route_12. The ECO stage on the routed database is left out of
+Release 1.1 is the routed database of run route_12 at commit 2577602
+(`runs/release_2.rst`): its release run ends in SIGNOFF FAIL with 28
+checks passed, on the same hold and slew misses, so the block is not signed
+off. It replaces release 1.0 (route_8, commit a5bf3b2, `runs/release_1.rst`). The ECO stage on the routed database is left out of
 the default chain, because its detailed route reroutes nets it did not
 touch (`runs/eco_2.rst`).
 
@@ -69,8 +70,8 @@ reset (check-xprop on run route_7).
 | SLVT share | at most 25% of instances | 2.88% of logic cells | route_12 | 51e8822 |
 | Reset in four-state simulation | no control output unknown | none over 498 edges after the minimum resets | route_12 | 51e8822 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 18 of 20, and the three survivors proved equivalent | verify_3, verify_4 | ea70ecd |
-| Hand-off views | additional results | every view built from the route_12 final database and read back, the SS and FF models within 1% or 2 ps of the block on 44 figures each, port budgets held on both with the top at the block's insertion; the released views are those of route_8 (views_2) | route_12, release_1 | 51e8822, 274c1e9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record run, 27 checks passed; hold at FF (-0.9 ps, one endpoint) and slew (7 pins at SS) open | route_12 | 51e8822 |
+| Hand-off views | additional results | every view built from the route_12 final database and read back, the SS and FF models within 1% or 2 ps of the block on 44 figures each, port budgets held on both with the top at the block's insertion; these are the views of release 1.1 | route_12 | 51e8822 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record run (27 checks passed) and on the release run of release 1.1 (28 passed with the record check); hold at FF (-0.9 ps, one endpoint) and slew (7 pins at SS) open | route_12, release_2 | 51e8822, 2577602 |
 
 The block is flat, so the timing of the sign-off run is already flat timing,
 and no script of the project's own times it across a hierarchy.
