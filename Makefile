@@ -122,6 +122,9 @@ clean-flow:
 .PHONY: signoff signoff-run record
 
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--record makes the sign-off run of make signoff the record run,
+# which writes runs/signoff.csv from it; --release makes it the release run.
+SIGNOFF_FLAGS ?=
 
 # Rebuild the block to GDS and its views, then run the sign-off command and the
 # project's own checks. Both run to the end, and either one failing fails.
@@ -135,7 +138,7 @@ signoff:
 	test $$run -eq 0 && test $$own -eq 0
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 record:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record

@@ -6,11 +6,13 @@
 # wire buffers in the channel.
 set displacement {30 90}
 
-# Repair slew and capacitance with 20% of margin. Route_9 repaired to the
+# Repair slew and capacitance with 42% of margin. Route_9 repaired to the
 # limit on the global-route estimate and ended with 45 pins over 320 ps at SS
-# after detailed routing, on nets of 50 to 209 um; with 20% of margin the
-# trial of route_11 left no pin over the limit on the global routes.
-set design_margin {-slew_margin 20 -cap_margin 20 -verbose}
+# after detailed routing, on nets of 50 to 209 um. Route_12, with 20% of
+# margin, left 7 pins over at SS: on its long nets (145 to 205 um) the
+# extracted slew was up to 1.69 times the global-route estimate, and a
+# margin of 42% brings 320 / 1.69 = 189 ps within the repair's reach.
+set design_margin {-slew_margin 42 -cap_margin 20 -verbose}
 estimate_parasitics -global_routing
 repair_design {*}$design_margin
 global_route -start_incremental
@@ -47,6 +49,35 @@ foreach net [dict values $read_nets] {
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+
+# Repair hold once more with 35 ps of margin on the paths that start at the
+# input ports of the scan chains, the ring and the resets, and on no other
+# net. In route_12 these paths lost up to 23.4 ps of hold slack from the
+# global to the detailed routes (median 4.2 ps), against up to 11.0 ps on
+# paths from registers: the global route overestimates the short nets from
+# the input buffers (scan_in[1]: 17.2 fF against 8.2 fF extracted), and the
+# repair with 20 ps of margin left scan_in[1] at -0.9 ps at FF. Every net
+# outside the fanout cone of these ports is held while the repair runs.
+set hold_ports [port_nets {scan_in* ring_in ring_shift ring_capture ring_update rst_n ring_rst_n} 15]
+lassign [fanout_cone $hold_ports] cone_nets cone_ends
+set held 0
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { ![dict exists $cone_nets [$net getName]] && ![$net isSpecial] && ![$net getDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    incr held
+  }
+}
+puts "grt: port hold repair on [dict size $cone_nets] nets to [dict size $cone_ends] registers, $held nets held"
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 35 -verbose
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_port_hold.rpt
 
 # Repair slew once more on the legalized buffers. A wire buffer that the first
 # repair puts in an SRAM pin channel is moved up to 86 um to a row, and in the

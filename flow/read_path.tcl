@@ -59,3 +59,21 @@ proc sram_read_cone { } {
   }
   return [fanout_cone $starts]
 }
+
+# The nets of the ports whose names match the patterns; stops unless there
+# are as many as expected.
+proc port_nets { patterns expected } {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+        lappend nets [$bterm getNet]
+        break
+      }
+    }
+  }
+  if { [llength $nets] != $expected } {
+    utl::error FLW 950 "[llength $nets] port nets match {$patterns}, $expected expected"
+  }
+  return $nets
+}
