@@ -63,7 +63,7 @@ lassign [fanout_cone $hold_ports] cone_nets cone_ends
 set held 0
 set held_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if { ![dict exists $cone_nets [$net getName]] && ![$net isSpecial] && ![$net getDoNotTouch] } {
+  if { ![dict exists $cone_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch] } {
     $net setDoNotTouch 1
     lappend held_nets $net
     incr held
