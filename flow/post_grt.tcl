@@ -51,14 +51,19 @@ detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 
 # Repair hold once more with 35 ps of margin on the paths that start at the
-# input ports of the scan chains, the ring and the resets, and on no other
-# net. In route_12 these paths lost up to 23.4 ps of hold slack from the
-# global to the detailed routes (median 4.2 ps), against up to 11.0 ps on
-# paths from registers: the global route overestimates the short nets from
-# the input buffers (scan_in[1]: 17.2 fF against 8.2 fF extracted), and the
-# repair with 20 ps of margin left scan_in[1] at -0.9 ps at FF. Every net
-# outside the fanout cone of these ports is held while the repair runs.
-set hold_ports [port_nets {scan_in* ring_in ring_shift ring_capture ring_update rst_n ring_rst_n} 15]
+# input ports, and on no other net. In route_12 these paths lost up to 23.4 ps
+# of hold slack from the global to the detailed routes (median 4.2 ps),
+# against up to 11.0 ps on paths from registers: the global route
+# overestimates the short nets from the input buffers (scan_in[1]: 17.2 fF
+# against 8.2 fF extracted), and the repair with 20 ps of margin left
+# scan_in[1] at -0.9 ps at FF. The ports are those of the scan chains, the
+# ring, the resets and the input lanes; in route_13, with the first four
+# alone, in_data[486] was the worst hold path at FF on the global routes
+# (+16.3 ps). out_ready, scan_en and test_mode are left out: out_ready[0]
+# is the block's worst setup path, and the other two drive trees to every
+# scan register. Every net outside the fanout cone of these ports is held
+# while the repair runs.
+set hold_ports [port_nets {scan_in* ring_in ring_shift ring_capture ring_update rst_n ring_rst_n in_valid* in_data*} 1043]
 lassign [fanout_cone $hold_ports] cone_nets cone_ends
 set held 0
 set held_nets {}
@@ -88,6 +93,17 @@ repair_design {*}$design_margin
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
+
+# Repair setup once more after the last slew repair. In route_13 nothing
+# repaired setup after the hold repairs and the last slew repair, and the
+# out_ready[0] path went from 25 ps or more to +4.9 ps on the global routes;
+# with this repair a Vt swap of one buffer of its enable tree took it to
+# +34.6 ps in the trial that followed (runs/route_13.rst).
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final_setup.rpt
 check_placement -verbose
 
 # write the guides again for the nets that the repair changed
