@@ -95,3 +95,10 @@ with macros. Each row names its record.
    * - release_2.rst
      - Release 1.1 from the routed route_12 at commit 2577602: the release
        run (SIGNOFF FAIL on one hold path and 7 slew pins, not signed off).
+   * - route_13.rst
+     - Slew repaired with 42% of margin and the port paths' hold with 35 ps
+       on the global routes: setup fell to +4.9 ps there, since no setup
+       repair followed the last slew repair; a trial with one, and with
+       the input lanes in the port hold repair, read +34.6 ps. Detailed
+       routing stopped unfinished; both changes are in the flow for the
+       next run.

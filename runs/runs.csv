@@ -17,3 +17,5 @@ route_10,ea70ecd+faf70d7-draft,8,global route (stopped),-201.8,-771.2,13.9,0,not
 route_11,ea70ecd+1e0d7ab-draft,8,global route (trial),-22.8,-580.3,18.9,0,not run,54748,,runs/route_11.rst
 route_12,ea70ecd+51e8822,8,GDS and whole sign-off (no ECO),20.7,0.0,-0.9,0,0,54748,20293,runs/route_12.rst
 release_2,2577602,8,release run on route_12 (not signed off),20.7,0.0,-0.9,0,0,54748,20293,runs/release_2.rst
+route_13,ea70ecd+b297632,8,global route (detailed route stopped),4.9,0.0,16.3,0,not run,54748,,runs/route_13.rst
+route_13_trial,ea70ecd+b297632-draft,8,global route (trial),34.6,0.0,19.6,0,not run,54748,,runs/route_13.rst

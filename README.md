@@ -25,6 +25,17 @@ out_ready[0] is closed: each lane's output registers are now held by their
 pins through global placement, and the path has +20.7 ps at SS. The
 project's own checks pass on the same database.
 
+Run route_13 (flow commit b297632, `runs/route_13.rst`) carries the next
+attempt on both misses, in the repair on the global routes: slew to 42% of
+margin, and hold once more with 35 ps of margin on the paths from the input
+ports. It left no pin over the slew limit and the scan inputs at +36.4 ps
+of hold at FF on the global routes, but setup there fell to +4.9 ps, since
+no setup repair followed the last slew repair. A trial of the global-route
+stage with one, and with the input lanes in the port hold repair, read
++34.6 ps of setup; both changes are now in the flow. Route_13's detailed
+route was stopped unfinished, so neither change has been seen on routed
+and extracted wires yet, and no sign-off run has been made since route_12.
+
 Release 1.1 is the routed database of run route_12 at commit 2577602
 (`runs/release_2.rst`): its release run ends in SIGNOFF FAIL with 28
 checks passed, on the same hold and slew misses, so the block is not signed
@@ -112,11 +123,15 @@ installs pytest and calls it.
 
 Make `build/` a link to a folder of your own outside the checkout if you
 want the build to survive a new checkout. A whole `make signoff` has not
-been timed in one go. On eight cores, run route_12 took 14 minutes from
+been timed in one go. `make signoff SIGNOFF_FLAGS=--record` makes its
+sign-off run the record run. On eight cores, run route_12 took 14 minutes from
 synthesis through placement, 9 minutes for the clock tree, 23 minutes for
 global routing and its repair, 1 h 52 min for detailed routing, 6 minutes
 for finish and GDS, 8 minutes for the views and 42 minutes for the whole
 sign-off run (detailed routing alone took 3 h 53 min for run route_8).
+The global-route stage of the current flow, with its higher repair margins
+and the repairs added after route_12, took 73 minutes in run route_13 and
+89 minutes in its trial (`runs/route_13.rst`).
 
 ## Contents
 
@@ -143,14 +158,16 @@ sign-off run (detailed routing alone took 3 h 53 min for run route_8).
   the port's input buffer reads 17.2 fF on the global route and 8.2 fF
   extracted; paths from the input ports lost up to 23.4 ps from global to
   detailed routes, paths from registers up to 11.0 ps, against a repair
-  margin of 20 ps. The next attempt adds hold margin on the paths from the
-  input ports alone (`runs/route_12.rst`).
+  margin of 20 ps (`runs/route_12.rst`). The flow now repairs hold once
+  more with 35 ps of margin on the paths from the input ports alone; it has
+  been judged on the global routes only (`runs/route_13.rst`).
 - Electrical: 7 pins at SS over the 320 ps slew limit (2 at TT and FF),
   worst 399.6 ps, on four nets of 145 to 205 um driven by small buffers at
   the west end (bank 0's SRAM read data to lane 0's skid registers, and a
   lane_in record). The extracted slew is up to 1.69 times the global-route
   estimate, and the repair there kept 20% of margin; route_9, with none,
-  left 45 pins. The next attempt keeps 42%.
+  left 45 pins. The flow now keeps 42%, which leaves no pin over the limit
+  on the global routes; it has not yet been routed to the end.
 - Setup is closed in route_12 (+20.7 ps at SS): the out_ready[0] path of
   route_9 (-43.4 ps) ran 150 um out and back because 163 of lane 0's output
   registers and its state registers were placed at the west end; three
