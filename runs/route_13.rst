@@ -2,8 +2,10 @@ Run route_13: repair margins set by the global-to-routed drift of route_12
 ==========================================================================
 
 Run route_13 rebuilds the block from synthesis at flow commit b297632 (RTL
-ea70ecd, as route_12) with ``make signoff SIGNOFF_FLAGS=--record`` at eight
-threads, from an empty build folder. It is the attempt that
+ea70ecd, as route_12) at eight threads, from an empty build folder: ``make
+cts`` first, then ``make signoff SIGNOFF_FLAGS=--record``, which found
+the inputs of every stage through the clock tree unchanged at b297632 by
+their content, kept them, and went on from global routing. It is the attempt that
 ``route_12.rst`` names for the hold miss at FF and the slew misses at SS:
 both are changes in the hook after global routing
 (``flow/post_grt.tcl``), and every stage before it is route_12's flow.
