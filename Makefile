@@ -32,9 +32,11 @@ netlist:
 		$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scan.tcl RUN_LOG_NAME_STEM=1_3_scan run
 
 # The constraints join the scan netlist here, so that a change to them alone
-# does not repeat synthesis.
+# does not repeat synthesis. This stage hashes the scan netlist itself, so a
+# change to the RTL that leaves the netlist alone (an assertion, a comment)
+# repeats synthesis but keeps every later stage.
 synth: netlist
-	$(STAGE) synth --after netlist --inputs constraints/func.sdc constraints/flow.sdc --outputs $(RESULTS)/1_synth.odb -- \
+	$(STAGE) synth --inputs $(RESULTS)/1_2_yosys.v constraints/func.sdc constraints/flow.sdc --outputs $(RESULTS)/1_synth.odb -- \
 		cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc '&&' $(ORFS) do-1_synth
 
 floorplan: synth
