@@ -195,7 +195,7 @@ sources.VSS = [
 ]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after synthesis with their scan inputs tied low, and the chains are stitched after global placement; the RTL holds the scan ports with outputs tied low"
