@@ -287,10 +287,12 @@ drain_idle 0 disables the drain. The counters are 32 bits wide and wrap.
      - transfers on the survivor lanes
 
 Only a main reset clears the counters. Once the window has drained and every
-survivor has been sent, accepted equals cut plus duplicate plus sent. During
-traffic a count can lag its event by up to 4 clk edges. A capture gives exact
-counts when no transfer or prune happens from 8 clk cycles before its
-ring_capture edge until its answer.
+survivor has been sent, accepted equals cut plus duplicate plus sent. A
+snapshot taken at clk edge S counts the records accepted at E edges up to
+S-4, with the cut and duplicate prunes of their beats, and the transfers on
+the survivor lanes at edges up to S-2. A capture gives exact counts when no
+transfer or prune happens from 8 clk cycles before its ring_capture edge
+until its answer.
 
 Ring
 ====
@@ -330,8 +332,8 @@ these rules with the values sampled at that edge.
        high, the chain takes the snapshot counters in bits 234:107 and the
        shadow in bits 106:0. The capture is then no longer live.
    * - reload
-     - When the synchronized reload toggle changes, the update toggle flips
-       and the shadow is unchanged.
+     - At the edge after the synchronized reload toggle changes, the update
+       toggle flips and the shadow is unchanged.
    * - boot flip
      - At edge 4 after ring_rst_n rises the update toggle flips once.
 
@@ -355,8 +357,9 @@ RTL simulation the main domain copies the shadow at the first E edge from
 c+2 on. In silicon the synchronizer can delay the copy by one clk cycle, so
 the first beat with the new settings can be one beat later. Beats whose E
 edge comes before c+2 use the old settings. After a main reset the reload
-works the same way, and in_ready rises at the O edge after the copy, within
-60 ns after the release edge R with the functional clocks.
+works the same way, and in_ready rises at the O edge after the copy, no
+later than 9 clk cycles plus 4 ring_clk cycles after the release edge R,
+which is under 60 ns with the functional clocks.
 
 With clk at the functional 1.25 ns, updates may come at consecutive ring_clk
 edges. With clk at less than 6 times the ring_clk frequency, keep at least
@@ -369,7 +372,8 @@ Resets
 Each reset pin is synchronized in its own domain for assertion and release.
 The minimum lengths are 8 clk cycles and 2 ring_clk cycles for rst_n, and 8
 ring_clk cycles for ring_rst_n, with both clocks running. With test_mode at
-1 the synchronizer is bypassed, and every step below comes two edges earlier.
+1 the synchronizer is bypassed and every step below comes two edges earlier.
+The minimum lengths stay the same.
 
 Main reset
 ----------
@@ -393,7 +397,8 @@ it high again.
    * - F+3 and later
      - Every other main register holds its reset value. The main domain
        follows the ring's toggles without acting on them, holds the reload
-       toggle at 0, and answers captures with zero counters.
+       toggle at 0, and answers captures whose snapshot is taken after F+3
+       with zero counters.
    * - R
      - The first synchronizer flop releases the reset.
    * - R+1
@@ -440,9 +445,10 @@ A ring reset alone leaves the traffic, the counters and in_ready alone. The
 main domain keeps its settings while ring_rst_n is low and takes the
 defaults after the boot flip. From the third clk edge that samples
 ring_rst_n low to the second that samples it high it makes no settings copy,
-so an update that the ring makes at G to G+2 is not copied, unless its toggle
-changes within one clk cycle of the fall. When rst_n is released while
-ring_rst_n is still low, in_ready rises only after the copy of the boot flip.
+so an update that the ring makes at G to G+2 is not copied in RTL
+simulation. In silicon, one whose toggle changes within one clk cycle of the
+fall can be. When rst_n is released while ring_rst_n is still low, in_ready
+rises only after the copy of the boot flip.
 
 Power-up
 --------
@@ -506,8 +512,8 @@ Requests that meet
        for its cut test, its pairs and its drain decision.
    * - capture outstanding at a main reset, or made during one
      - Answered, and the settings fields read back the shadow. The counter
-       fields hold the counters at the snapshot edge or zero. In silicon
-       they can hold a mix of the two when the answer edge meets the
-       clearing of the snapshot at F+3.
+       fields hold the counters at the snapshot edge: the counts from before
+       the reset when that edge is F+3 or earlier, and zero when it is
+       later. A main reset leaves the snapshot register alone.
    * - capture outstanding at a ring reset
      - Dropped. The chain is 0 after the reset.

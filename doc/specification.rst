@@ -279,7 +279,8 @@ the waiting bitmap is not empty and occ + inflight is at most 1, where occ is
 the count of the lane's output buffer after the preceding O edge and inflight
 is 1 when a read was issued at the previous E edge. This keeps the two-entry
 output buffer from overflowing. Since the pick goes round the rows in order,
-each waiting survivor is sent within 256 sends of its bank.
+each waiting survivor is picked within 256 picks of its bank, and at most 257
+other records leave on its lane between its eviction and its own transfer.
 
 The row read at an O edge is freed at the next E edge, when the output buffer
 captures the read data. A queue pop and a send free can set two free bits at
@@ -394,6 +395,8 @@ Counters cross back when the main domain echoes the capture toggle on the
 snapshot toggle. The main domain asks for a settings copy with the reload
 toggle.
 In the functional mode clk must run at least 4 times as fast as ring_clk.
+ring_clk may stop while no reset is in progress. Ring commands, captures and
+the reload after a main reset then wait until it runs again.
 
 Resets
 ======
@@ -415,10 +418,10 @@ defined value.
      - Minimum length
      - Cleared
    * - rst_n
-     - 8 clk cycles and 2 ring_clk cycles (16 clk cycles in the functional
-       mode)
-     - window, bitmaps, queues, counters, snapshot, pipeline, output
-       buffers and the valid flag of the settings copy
+     - 8 clk cycles and 2 ring_clk cycles (16 clk cycles with the
+       functional clocks)
+     - window, bitmaps, queues, counters, pipeline, output buffers and the
+       valid flag of the settings copy
    * - ring_rst_n
      - 8 ring_clk cycles
      - ring chain (to 0), shadow (to the defaults), ring toggles and the
@@ -437,14 +440,14 @@ and later.
 
 A main reset keeps the ring's chain and shadow, so the settings are not lost.
 While the main domain is in reset it follows the ring's toggles without
-acting on them, holds its reload toggle at 0 and answers captures with
-the cleared snapshot. At the first edge out of reset (R+3, where R is the
-first edge that samples rst_n high) the reload toggle flips to 1. The ring
-answers by flipping its update toggle over the unchanged shadow, the main
-domain copies the shadow at the next E edge after the synchronized toggle
-changes, and in_ready rises at the O edge after that copy. The settings
-therefore always cross by a toggle, even when a ring update lands during the
-release.
+acting on them, holds its reload toggle at 0 and answers captures whose
+snapshot is taken after F+3 with zero counters. At the first edge out of reset
+(R+3, where R is the first edge that samples rst_n high) the reload toggle
+flips to 1. The ring answers by flipping its update toggle over the unchanged
+shadow, the main domain copies the shadow at the next E edge after the
+synchronized toggle changes, and in_ready rises at the O edge after that copy.
+The settings therefore always cross by a toggle, even when a ring update lands
+during the release.
 
 The beat phase restarts with every main reset. Let R be the first clk edge
 that samples rst_n high. The accept edges are then R+4, R+6 and so on, and
@@ -476,12 +479,12 @@ any value, and the reset entry itself would otherwise look like an update.
 The main domain therefore keeps its settings through a ring reset and takes
 the defaults from the boot flip alone. An update or a reload answer that the
 ring makes at the ring_clk edges G to G+2 (G being the first that samples
-ring_rst_n low) is not copied, except that a change made within one clk cycle
-of the fall can still be copied before the main domain sees the pin. Run
-route_7 showed the fault that this rule removes: with rst_n released 60 ns
-before ring_rst_n, the check-xprop simulation found in_ready unknown from
-27.5 ns to 120 ns, because the main domain copied from the update toggle
-before the ring's reset had cleared it.
+ring_rst_n low) is not copied in RTL simulation. In silicon, one whose toggle
+changes within one clk cycle of the fall can be. Run route_7 showed the fault
+that this rule removes: with rst_n released 60 ns before ring_rst_n, the
+check-xprop simulation found in_ready unknown from 27.5 ns to 120 ns, because
+the main domain copied from the update toggle before the ring's reset had
+cleared it.
 
 Resets in test mode
 -------------------
@@ -489,17 +492,17 @@ Resets in test mode
 With test_mode = 1 each reset pin drives its domain's early reset directly,
 past both flops of the synchronizer, so scan can control the resets. A
 reset then forces in_ready and out_valid low at the first edge of the clock
-that samples the pin low, the other registers take their reset values at
-the next edge, and a pulse that covers one rising edge of the clock is
-enough. The release handshakes
-are the same as in the functional mode. The main domain's copy of
-ring_rst_n is bypassed too, so it holds off settings copies only while the
-pin is low. After a ring reset pulse of one ring_clk edge the ring clears
-its update toggle once the pin is high again, so the main domain can copy
-the defaults at that clear as well as at the boot flip. The same holds for
-any pulse that ends within about two clk cycles after that clear, so in test
-mode in_ready can rise while the ring is still in reset. The values copied
-are then the reset defaults, never unknown ones.
+that samples the pin low, and the other registers take their reset values at
+the next edge. The minimum lengths are those of the functional mode. After a
+shorter rst_n pulse in_ready can stay low until the next ring_update. The
+release handshakes are the same as in the functional mode. The main domain's
+copy of ring_rst_n is bypassed too, so it holds off settings copies only while
+the pin is low. After a ring reset pulse of one ring_clk edge the ring clears
+its update toggle once the pin is high again, so the main domain can copy the
+defaults at that clear as well as at the boot flip. The same holds for any
+pulse that ends within about two clk cycles after that clear, so in test mode
+in_ready can rise while the ring is still in reset. The values copied are then
+the reset defaults, never unknown ones.
 
 A ring_rst_n pulse shorter than the minimum length can be seen by clk and
 missed by ring_clk. The main domain then follows an update in flight without
@@ -529,11 +532,11 @@ three clk cycles and clears its reload toggle, long before the ring's own
 reset takes effect. The ring would answer that change over the shadow that
 it still holds, and the main domain, once released, would start with the
 pre-reset settings and change to the defaults in mid-traffic. To avoid this,
-the ring ignores reload requests from the second ring_clk edge that samples
-ring_rst_n low (when its reset synchronizer asserts), one edge before the
-rest of the ring enters reset. The main domain then waits for the boot flip
-and starts with the defaults. This holds when ring_rst_n falls no later than
-rst_n, or within one clk cycle after it.
+the ring ignores reload requests from G+2, the edge after its reset
+synchronizer asserts and one edge before the rest of the ring enters reset.
+The main domain then waits for the boot flip and starts with the defaults.
+This holds when ring_rst_n falls no later than rst_n, or within one clk cycle
+after it.
 
 Ring protocol
 =============
@@ -584,6 +587,10 @@ Modes and scan
      - 1
      - 1
 
+With test_mode at 1 and scan_en at 0 the logic works as in the func mode,
+except that the reset pins bypass their synchronizers (Resets in test mode).
+After the shift mode, both resets are applied before functional use.
+
 The design has full scan with nine chains, eight on clk (scan_in and
 scan_out bits 0 to 7) and one on ring_clk (bit 8). The flow replaces the
 flops with SDFHx1_ASAP7_75t_R after synthesis and stitches the chains after
@@ -623,13 +630,12 @@ After n shift cycles scan_out gives the bit shifted in n cycles earlier,
 inverted when the chain length is odd. The scan ports stand in the RTL, with
 scan_out tied to 0 until the chains are stitched.
 
-test_mode at 1 bypasses both reset synchronizers and passes the reset pins
-straight through. Each clock gate is an ICGx1_ASAP7_75t_R behind ``dgr_icg`` (cloned as
-ICGx3_ASAP7_75t_SL by the clock-tree stage), with its SE pin on scan_en, so gated clocks run during shift. The
-lane registers, the bank write and SRAM registers, the window columns, the
-output buffers, the ring chain, the shadow, the settings and the snapshot are
-gated by their load enables. The SRAM chip enables are held at 0 while
-scan_en is 1, so shifting cannot write the store.
+Each clock gate is an ICGx1_ASAP7_75t_R behind ``dgr_icg`` (cloned as
+ICGx3_ASAP7_75t_SL by the clock-tree stage), with its SE pin on scan_en, so
+gated clocks run during shift. The lane registers, the bank write and SRAM
+registers, the window columns, the output buffers, the ring chain, the shadow,
+the settings and the snapshot are gated by their load enables. The SRAM chip
+enables are held at 0 while scan_en is 1, so shifting cannot write the store.
 
 Floorplan
 =========
@@ -936,9 +942,9 @@ whose transfers and counters must match the model exactly.
    * - rst_n across a capture and its snapshot
      - reset_main, F from c-6 until F+3 is two cycles past the answer at
        r+3
-     - zero counters when F+3 comes before the snapshot at c+2, the counts
-       when it comes after the answer, one or the other between, never a
-       mix
+     - the counts when the snapshot at c+2 is at F+3 or earlier, zero
+       counters when it is later. The bench accepts either when F+3 is
+       from c+2 to the answer at r+3.
    * - rst_n across an update
      - reset_main, F from c-6 to c+4, update from ALT_A to the defaults
      - reset_order runs under the new settings
@@ -959,7 +965,9 @@ whose transfers and counters must match the model exactly.
        under the defaults
    * - test mode
      - reset_both, test_mode trials
-     - a pulse over one edge resets, and in_ready stays low until a copy
+     - in_ready rises after rst_n of the minimum length, and after an rst_n
+       pulse over one E or one O edge it is low for 8 clk cycles and rises
+       after a ring_update
 
 The random state of these trials is one that traffic and ring commands
 reach. The simulator starts the sign-off runs with every register at 0, so
