@@ -34,11 +34,12 @@
       "+test=ring",
       "+test=reset_main",
       "+test=reset_ring",
-      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=1 +verilator+rand+reset+2",
       "+test=edges",
       "+test=review",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=shift +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

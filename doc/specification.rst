@@ -968,15 +968,26 @@ whose transfers and counters must match the model exactly.
      - in_ready rises after rst_n of the minimum length, and after an rst_n
        pulse over one E or one O edge it is low for 8 clk cycles and rises
        after a ring_update
+   * - shift mode entered from traffic, then both resets
+     - shift, four trials of random traffic with stalled survivor lanes and
+       two full groups, one idle cycle, then 50 to 120 shift cycles with
+       random scan_in that open the clock gates at A+2 or A+3 of the last
+       group
+     - no RTL assertion fires in the shift or before the resets act; after
+       both resets at their minimum lengths ring_out is 0, a capture at ring
+       edge 4 reads the defaults and zero counters, in_ready rises at the O
+       edge after the copy, and reset_order and then random1 match the model
 
 The random state of these trials is one that traffic and ring commands
-reach. The simulator starts the sign-off runs with every register at 0, so
-only power-on in reset_both can start from random register contents, and it
-does so when you run the bench with ``+verilator+rand+reset+2``. The RTL
-assertions in ``dgr_bank`` then fire before the first reset acts, because
-the distributed reset is itself a register, so such a run also needs
-``+verilator+noassert``. The netlist runs of sign-off start from random
+reach. The simulator starts the sign-off runs with every register at 0,
+except the run reset_both, which starts from random register contents
+(``+verilator+rand+reset+2``). The netlist runs of sign-off start from random
 values and from all ones.
+
+The RTL assertions of the banks (free and waiting rows disjoint, no free
+queue overflow, allocation of free rows only) check from the first main
+reset after power-up. They stop while scan_en is 1 and start again at the
+next main reset, because the registers hold no functional state in between.
 
 Eviction to output latency
 --------------------------

@@ -248,4 +248,16 @@ module dgr import dgr_pkg::*; (
   assign unused_scan_in = ^scan_in;
   assign scan_out = '0;
 
+  // The registers hold no function before the first reset, nor from a shift
+  // until the next reset, so the bank checks wait for a reset.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
 endmodule

@@ -352,12 +352,12 @@ module dgr_bank import dgr_pkg::*; #(
   // read data reaches the output buffer at this E edge
   assign read_done = inflight & phase_e;
 
-  // bitmap and queue checks
+  // bitmap and queue checks, from the first reset after power-up or shift
   always @(posedge clk) begin
     if (!rst) begin
-      free_waiting_disjoint: assert ((free & waiting) == '0);
-      queue_no_overflow: assert (phase_e || (QUEUE_BITS + 2)'(queued) + (QUEUE_BITS + 2)'(push_count) <= (QUEUE_BITS + 2)'(QUEUE_DEPTH));
-      allocate_free_row: assert (phase_e || !allocate || free[next_free]);
+      free_waiting_disjoint: assert (!dgr.checks_on || (free & waiting) == '0);
+      queue_no_overflow: assert (!dgr.checks_on || phase_e || (QUEUE_BITS + 2)'(queued) + (QUEUE_BITS + 2)'(push_count) <= (QUEUE_BITS + 2)'(QUEUE_DEPTH));
+      allocate_free_row: assert (!dgr.checks_on || phase_e || !allocate || free[next_free]);
     end
   end
 

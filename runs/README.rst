@@ -102,3 +102,7 @@ with macros. Each row names its record.
        the input lanes in the port hold repair, read +34.6 ps. Detailed
        routing stopped unfinished; both changes are in the flow for the
        next run.
+   * - verify_5.rst
+     - A bench run through the shift mode that the bank checks failed; the
+       checks wait for a main reset after power-up and after shift, and the
+       scan netlist stays byte for byte the same.

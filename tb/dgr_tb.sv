@@ -80,11 +80,22 @@ module dgr_tb;
   );
 
   // main clock, first rising edge at half a period
+  real clk_restart_ns = -1.0;
+  real clk_next_period = 0.0;
+  real edge_zero_ns = 0.0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
+
+      // hold clk low until the first rising edge of a requested period and phase
+      if (!clk && clk_restart_ns > 0.0) begin
+        period_ns = clk_next_period;
+        #(clk_restart_ns - period_ns / 2.0 - $realtime);
+        clk_restart_ns = -1.0;
+      end
     end
   end
 
@@ -1879,6 +1890,8 @@ module dgr_tb;
     chain_known = 1'b0;
   endtask
 
+  logic [3:0] ready_mask = 4'hF;
+
   task automatic random_traffic(input int cycles, input bit ready_high);
     bit taken [LANES];
     for (int l = 0; l < LANES; l++)
@@ -1898,7 +1911,7 @@ module dgr_tb;
         if (in_valid[l] && in_ready[l])
           taken[l] = 1'b1;
       end
-      out_ready = ready_high ? 4'hF : 4'(rnd());
+      out_ready = (ready_high ? 4'hF : 4'(rnd())) & ready_mask;
     end
   endtask
 
@@ -1986,13 +1999,13 @@ module dgr_tb;
     return $sformatf("+%0d", k);
   endfunction
 
-  // clk edge k rises at edge_time(k)
+  // clk edge k rises at edge_time(k), counted from the last change of the clk period
   function automatic real edge_time(int k);
-    return period_ns / 2.0 + real'(k) * period_ns;
+    return edge_zero_ns + real'(k) * period_ns;
   endfunction
 
   function automatic int edge_after(real t);
-    return int'($floor((t - period_ns / 2.0) / period_ns + 1.0e-6)) + 1;
+    return int'($floor((t - edge_zero_ns) / period_ns + 1.0e-6)) + 1;
   endfunction
 
   task automatic wait_until(input real t);
@@ -2340,6 +2353,151 @@ module dgr_tb;
     end
   endtask
 
+  // Move clk to a new period at its next falling edge, with rising edges at phase + k * period. The low
+  // phase in between is stretched, never cut short.
+  task automatic clock_switch(input real new_period, input real phase, output real first_edge);
+    real fall;
+    @(posedge clk);
+    fall = $realtime + period_ns / 2.0;
+    first_edge = phase + new_period * $ceil((fall + new_period / 2.0 - phase) / new_period - 1.0e-6);
+    clk_next_period = new_period;
+    clk_restart_ns = first_edge;
+    @(negedge clk);
+    edge_zero_ns = first_edge - real'(edge_no) * new_period;
+  endtask
+
+  // offer a record on every lane, returning at the falling edge before the accept edge that takes them
+  task automatic offer_group(input logic [255:0] records [LANES]);
+    int waited;
+    for (int l = 0; l < LANES; l++)
+      in_data[256*l +: 256] = records[l];
+    in_valid = 4'hF;
+    waited = 0;
+    while (in_ready != 4'hF) begin
+      @(negedge clk);
+      waited++;
+      if (waited > WAIT_LIMIT) begin
+        fail($sformatf("in_ready did not rise on every lane within %0d cycles", WAIT_LIMIT));
+        return;
+      end
+    end
+  endtask
+
+  // Shift mode entered from busy traffic with no reset, left for both resets and a checked case. The trials
+  // stop the traffic right after an accept edge and one cycle later, so that a group is in flight at either
+  // phase of the beat when the clock gates open.
+  localparam real SHIFT_PERIOD = 10.0;
+  localparam int SHIFT_TRIALS = 4;
+
+  task automatic run_shift(input int seed);
+    config_t c;
+    config_t order;
+    settings_t s;
+    string name;
+    string label;
+    real func_period;
+    real first_edge;
+    int cycles;
+    int shifts;
+    logic [255:0] group [LANES];
+    name = (seed % 2 != 0) ? "random1" : "random2";
+    load_config(name, c);
+    load_config("reset_order", order);
+    arm_watchdog(real'(SHIFT_TRIALS) * (3.0 * RING_OP_NS + 1100.0 * period_ns + 124.0 * SHIFT_PERIOD + case_ns(order))
+                 + 2.0 * RING_OP_NS + case_ns(c) + 1000.0);
+    func_period = period_ns;
+    power_on();
+
+    for (int trial = 0; trial < SHIFT_TRIALS; trial++) begin
+      label = $sformatf("shift trial %0d", trial);
+
+      // Random settings keep the free queues and the window busy: share_min 2 or 3 and cuts in the upper
+      // half of random_record's chi-square range prune some records and keep most, and a drain_idle of 1 to 4
+      // lets the drain run inside the shift.
+      s[2:0] = 3'(2 + rnd() % 2);
+      s[10:3] = 8'(1 + rnd() % 4);
+      for (int i = 0; i < 6; i++)
+        s[11 + 16*i +: 16] = 16'(2048 + rnd() % 2048);
+      ring_write(s);
+      ring_idle(2);
+      $display("%s: settings %s written and updated", label, settings_text(s));
+
+      // random traffic in steps of 100 cycles, each with one or two survivor lanes stalled
+      cycles = 500 + int'(rnd() % 501);
+      for (int done = 0; done < cycles; done += 100) begin
+        ready_mask = ~(4'b0001 << (rnd() % 4)) & ~(4'b0001 << (rnd() % 4));
+        random_traffic((cycles - done < 100) ? cycles - done : 100, 1'b0);
+      end
+      ready_mask = 4'hF;
+
+      // Two full groups end the traffic: four records with stub IDs of their own, then a better duplicate of
+      // each (chi-square 0), so that the update in flight when the clock gates open prunes window entries and
+      // adds joiners.
+      in_valid = '0;
+      out_ready = 4'hF;
+      @(negedge clk);
+      for (int l = 0; l < LANES; l++) begin
+        group[l] = junk();
+        group[l][255:250] = 6'b111111;
+        for (int layer = 0; layer < 6; layer++)
+          group[l][208 + 7*layer +: 7] = 7'(64 + 8*l + layer);
+        group[l][207:192] = 16'(rnd() % 2048);
+      end
+      offer_group(group);
+      @(negedge clk);
+      for (int l = 0; l < LANES; l++)
+        group[l][207:192] = '0;
+      offer_group(group);
+      repeat (1 + trial % 2)
+        @(negedge clk);
+      $display("%s: %0d cycles of random traffic and two full groups, %0d records accepted and %0d sent", label,
+               cycles, port_accepted, port_sent);
+
+      // one idle cycle, then the shift mode with rst_n and ring_rst_n high
+      in_valid = '0;
+      in_data = '0;
+      out_ready = '0;
+      clock_switch(SHIFT_PERIOD, ring_phase - SHIFT_PERIOD / 4.0, first_edge);
+
+      // The registers hold no functional state from here until both resets have acted.
+      armed = 1'b0;
+      scan_en = 1'b1;
+      test_mode = 1'b1;
+      shifts = 50 + int'(rnd() % 71);
+      $display("%s: scan_en and test_mode 1, clk and ring_clk at %0.1f ns, %0d shift cycles", label, SHIFT_PERIOD,
+               shifts);
+      $display("%s: first shift edge at %0.3f ns is A+%0d, A being the last accept edge", label, first_edge,
+               2 + trial % 2);
+
+      // random scan data in every shift cycle
+      for (int k = 1; k <= shifts; k++) begin
+        scan_in = 9'(rnd());
+        $display("%s: shift cycle %0d, clk edge at %0.3f ns, scan_in %h", label, k,
+                 first_edge + real'(k - 1) * SHIFT_PERIOD, scan_in);
+        @(negedge clk);
+      end
+
+      // leave the shift mode, scan_en first
+      scan_en = 1'b0;
+      scan_in = '0;
+      @(negedge clk);
+      test_mode = 1'b0;
+      clock_switch(func_period, func_period / 2.0, first_edge);
+      repeat (2)
+        @(negedge clk);
+      $display("%s: scan_en and test_mode 0, clk at %0.3f ns from %0.3f ns", label, period_ns, first_edge);
+
+      // both resets at their minimum lengths, rst_n released first as at power-on
+      order_release({"both resets after ", label}, MAIN_FIRST, 6);
+    end
+
+    // new settings and a main reset, then a case checked against the model
+    load_case(name);
+    prepare_case(settings_from(cfg, 3));
+    play_case(START_RESET, -1, BOUND_RELOAD);
+    final_check('0);
+  endtask
+
   // test selection
   initial begin : main
     string test;
@@ -2347,6 +2505,7 @@ module dgr_tb;
     seed = 1;
     void'($value$plusargs("period_ns=%f", period_ns));
     ring_phase = ($floor(3.5 / (period_ns / 2.0)) + 0.6) * (period_ns / 2.0);
+    edge_zero_ns = period_ns / 2.0;
     void'($value$plusargs("seed=%d", seed));
     rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (rng_state == 0)
@@ -2378,6 +2537,7 @@ module dgr_tb;
                           "dof_zero_triple"});
       "review": run_list('{"o1_single", "o1_diagonal", "o3_pruned_oldest", "queue_tie"});
       "random": run_random(seed);
+      "shift": run_shift(seed);
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     repeat (4)

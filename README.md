@@ -139,7 +139,7 @@ and the repairs added after route_12, took 73 minutes in run route_13 and
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `dgr` |
 | `model/` | Python reference model, case generator and its tests |
-| `tb/` | self-checking top-level testbench, eleven runs |
+| `tb/` | self-checking top-level testbench, twelve runs |
 | `formal/` | equivalence proofs of surviving mutants |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `constraints/` | SDC of the modes func and shift, and the flow's own |
