@@ -234,8 +234,8 @@ open until its test or run has passed.
      - low
      - No transfer is affected, and out_data carries no meaning while
        out_valid is low. The fix, a gate enable of load or a full buffer
-       with out_valid high, is left for the next RTL change, because run
-       route_8 was already routed from this RTL.
+       with out_valid high, is left for a change that takes a new layout
+       run anyway, because it changes the netlist.
      - review simulation only
      - open
    * - R6

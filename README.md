@@ -80,7 +80,7 @@ reset (check-xprop on run route_7).
 | Static IR drop | at most 3% per rail | VDD 1.54%, VSS 1.69% on the processor's bump array | route_12 | 51e8822 |
 | SLVT share | at most 25% of instances | 2.88% of logic cells | route_12 | 51e8822 |
 | Reset in four-state simulation | no control output unknown | none over 498 edges after the minimum resets | route_12 | 51e8822 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 18 of 20, and the three survivors proved equivalent | verify_3, verify_4 | ea70ecd |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of 421 lines and 125 branches; 29 of 30, 19 of 20, and the two survivors proved equivalent | verify_5, verify_4 | 745129b |
 | Hand-off views | additional results | every view built from the route_12 final database and read back, the SS and FF models within 1% or 2 ps of the block on 44 figures each, port budgets held on both with the top at the block's insertion; these are the views of release 1.1 | route_12 | 51e8822 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record run (27 checks passed) and on the release run of release 1.1 (28 passed with the record check); hold at FF (-0.9 ps, one endpoint) and slew (7 pins at SS) open | route_12, release_2 | 51e8822, 2577602 |
 
@@ -186,6 +186,8 @@ and the repairs added after route_12, took 73 minutes in run route_13 and
   route_7, 1 h 44 min for route_9 and 1 h 52 min for route_12, which have
   more cells; the cause is not known (`runs/route_8.rst`).
 - The output buffer lets out_data change while out_valid is low during a
-  main reset (design review R5), to be fixed at the next RTL change.
-- The sign-off command's mutant check still lists the three mutants that
-  `make formal` proves equivalent (`runs/verify_4.rst`).
+  main reset (design review R5). A fix changes the netlist, so it waits
+  for a change that takes a new layout run anyway.
+- The sign-off command's mutant check still lists as survivors two of the
+  three mutants that `make formal` proves equivalent (`runs/verify_4.rst`,
+  `runs/verify_5.rst`).
