@@ -25,6 +25,14 @@ and supplies below are the same in both releases. The scan chain lengths
 below are those of release 1.0 unless a line names route_12; the latter
 have not been measured again on release 1.1 beyond ``runs/route_12.rst``.
 
+Run route_14 (``runs/route_14.rst``, flow commit bcc12c1, RTL of commit
+745129b, which synthesizes to the same netlist as ea70ecd) passes the whole
+sign-off run with nothing pending, and its views are built and read back.
+It has had no release run, so it is not a release yet, and the figures
+below were not measured on it unless a line names route_14. The pins,
+edges, layers, clocks, resets and supplies are the same as in both
+releases.
+
 ``make views`` writes the views below into ``build/views`` from the final
 database, reads each one back and compares it with the layout, and ``make
 signoff`` builds them as part of a whole rebuild. The views of release 1.0

@@ -106,3 +106,7 @@ with macros. Each row names its record.
      - A bench run through the shift mode that the bank checks failed; the
        checks wait for a main reset after power-up and after shift, and the
        scan netlist stays byte for byte the same.
+   * - route_14.rst
+     - The route_13 repairs routed: hold +10.4 ps at FF and no pin over the
+       slew limit, setup +15.4 ps at SS; the first whole sign-off run with
+       every check passed.

@@ -19,3 +19,4 @@ route_12,ea70ecd+51e8822,8,GDS and whole sign-off (no ECO),20.7,0.0,-0.9,0,0,547
 release_2,2577602,8,release run on route_12 (not signed off),20.7,0.0,-0.9,0,0,54748,20293,runs/release_2.rst
 route_13,ea70ecd+b297632,8,global route (detailed route stopped),4.9,0.0,16.3,0,not run,54748,,runs/route_13.rst
 route_13_trial,ea70ecd+b297632-draft,8,global route (trial),34.6,0.0,19.6,0,not run,54748,,runs/route_13.rst
+route_14,ea70ecd+bcc12c1,8,GDS and whole sign-off (no ECO),15.4,0.0,10.4,0,0,54748,20588,runs/route_14.rst

@@ -9,39 +9,23 @@ stubs and every candidate above its layer's chi-square cut, keeps the full
 the next layer's engines. A serial register ring on its own clock holds the
 settings and the counters. It is one flat block on ASAP7 at 800 MHz.
 
-![Placement of run route_12: SRAM row on the north edge, standard cells, pins](runs/route_12.png)
+![Placement of run route_14: SRAM row on the north edge, standard cells, pins](runs/route_14.png)
 
-The block is not signed off. The latest whole sign-off run is that of run
-route_12 (flow commit 51e8822, RTL ea70ecd, recorded with `--record`,
-`runs/route_12.rst`): SIGNOFF FAIL with 27 checks passed. Function, logic,
-layout, DRC, LVS, IR drop, power, setup at every corner, the clock checks
-and the output budgets pass. Hold misses by 0.9 ps at FF on one scan input
-path (scan_in[1]), and 7 pins at SS are over the 320 ps slew limit, each in
-`signoff/pending` with its cause: the step from the global-route estimate
-to the extracted routes, which is larger on the nets from the south-edge
-input ports (hold) and on nets of 145 to 205 um (slew) than the repair
-margins on the global routes allowed for. The setup miss of route_9 at
-out_ready[0] is closed: each lane's output registers are now held by their
-pins through global placement, and the path has +20.7 ps at SS. The
-project's own checks pass on the same database.
+Run route_14 (flow commit bcc12c1, RTL 745129b, `runs/route_14.rst`) is
+signed off: its whole sign-off run, `signoff run signoff/dgr.toml
+--record`, ends in SIGNOFF PASS with every check passed and nothing
+pending, and the project's own checks pass on the same database. Setup
+has +15.4 ps at SS, hold +10.4 ps at FF, and no pin is over the slew
+limit. The two misses of route_12 are closed by the repair on the global
+routes: slew to 42% of margin, and hold once more with 35 ps of margin on
+the fanout cone of the input ports.
 
-Run route_13 (flow commit b297632, `runs/route_13.rst`) carries the next
-attempt on both misses, in the repair on the global routes: slew to 42% of
-margin, and hold once more with 35 ps of margin on the paths from the input
-ports. It left no pin over the slew limit and the scan inputs at +36.4 ps
-of hold at FF on the global routes, but setup there fell to +4.9 ps, since
-no setup repair followed the last slew repair. A trial of the global-route
-stage with one, and with the input lanes in the port hold repair, read
-+34.6 ps of setup; both changes are now in the flow. Route_13's detailed
-route was stopped unfinished, so neither change has been seen on routed
-and extracted wires yet, and no sign-off run has been made since route_12.
-
-Release 1.1 is the routed database of run route_12 at commit 2577602
-(`runs/release_2.rst`): its release run ends in SIGNOFF FAIL with 28
-checks passed, on the same hold and slew misses, so the block is not signed
-off. It replaces release 1.0 (route_8, commit a5bf3b2, `runs/release_1.rst`). The ECO stage on the routed database is left out of
-the default chain, because its detailed route reroutes nets it did not
-touch (`runs/eco_2.rst`).
+The latest release is still release 1.1, the routed database of run
+route_12 at commit 2577602 (`runs/release_2.rst`), whose release run ends
+in SIGNOFF FAIL on one hold path and 7 slew pins. Route_14 has not had a
+release run yet. The ECO stage on the routed database is left out of the
+default chain, because its detailed route reroutes nets it did not touch
+(`runs/eco_2.rst`).
 
 ## RTL freeze
 
@@ -65,24 +49,24 @@ reset (check-xprop on run route_7).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | met at SS, TT and FF: +20.7 ps at SS (out_ready[0] to lane 0's output registers); output budgets met, +299.4 ps at SS | route_12 | 51e8822 |
-| Prune loop group | met at SS, no exception | +347.4 ps over 1,574 endpoints, no exception touches it | route_12 | 51e8822 |
-| Hold | 8 ps uncertainty, SS to FF | +15.1 ps at SS, +5.8 ps at TT; missed at FF by 0.9 ps on one endpoint (scan_in[1]), both modes | route_12 | 51e8822 |
-| Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 295.6 ps latest insertion at SS (met), 40.3 ps spread of register arrivals at SS (missed) | route_12 | 51e8822 |
-| SRAM clock lead at FF | at least 10 ps | 21.8 ps at least | route_12 | 51e8822 |
+| Main clock | 1,250 ps at SS, 40 ps uncertainty, 5% OCV | met at SS, TT and FF: +15.4 ps at SS (out_ready[0] to lane 0's output registers); output budgets met, +296.9 ps at SS | route_14 | bcc12c1 |
+| Prune loop group | met at SS, no exception | +340.0 ps over 1,574 endpoints, no exception touches it | route_14 | bcc12c1 |
+| Hold | 8 ps uncertainty, SS to FF | met in both modes: +46.4 ps at SS, +26.6 ps at TT, +10.4 ps at FF (a bank's SRAM address); output hold +45.4 ps at FF | route_14 | bcc12c1 |
+| Clock tree | insertion under 400 ps, 30 ps of spread (aims) | 294.4 ps latest insertion at SS (met), 39.6 ps spread of register arrivals at SS (missed) | route_14 | bcc12c1 |
+| SRAM clock lead at FF | at least 10 ps | 21.1 ps at least | route_14 | bcc12c1 |
 | Throughput in and out | 1.6 Gsps | 1.6 Gsps and 1.6 Gsps | verify_3 | ea70ecd |
 | Eviction to output | at most 5 cycles without backpressure | 4 cycles for all 5,135 survivors, on the RTL and on the synthesized and final netlists of route_8 | verify_3, signoff_2 | ea70ecd, 2c9ce95 |
 | Window depth | 8 to 24 | 8 | synth_w16 | 361832a |
 | Size | about 50,000 cells | 53,420 synthesized, 48,999 logic cells | route_7 | 0c89316 |
 | Outline | 1.25 to 1 from 48% starting utilization, die_area_um2 at most 41,532 | die 227.88 x 182.25 um, 41,531.1 um2, core 222.48 x 177.93 um | route_8 | 08a7676 |
-| Scan | full scan | 8 chains of 1,031 to 1,037 flops and 355 on ring_clk, all shift on the final netlist | route_12 | 51e8822 |
-| Layers | signals M1 to M7, power on M8 and M9 | routing check passes, 0 router markers; DRC and LVS pass | route_12 | 51e8822 |
-| Static IR drop | at most 3% per rail | VDD 1.54%, VSS 1.69% on the processor's bump array | route_12 | 51e8822 |
-| SLVT share | at most 25% of instances | 2.88% of logic cells | route_12 | 51e8822 |
-| Reset in four-state simulation | no control output unknown | none over 498 edges after the minimum resets | route_12 | 51e8822 |
+| Scan | full scan | 8 chains of 1,031 to 1,037 flops and 355 on ring_clk, all shift on the final netlist | route_14 | bcc12c1 |
+| Layers | signals M1 to M7, power on M8 and M9 | routing check passes, 0 router markers; DRC and LVS pass | route_14 | bcc12c1 |
+| Static IR drop | at most 3% per rail | VDD 1.54%, VSS 1.69% on the processor's bump array | route_14 | bcc12c1 |
+| SLVT share | at most 25% of instances | 2.98% of logic cells | route_14 | bcc12c1 |
+| Reset in four-state simulation | no control output unknown | none over 498 edges after the minimum resets | route_14 | bcc12c1 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% of 421 lines and 125 branches; 29 of 30, 19 of 20, and the two survivors proved equivalent | verify_5, verify_4 | 745129b |
-| Hand-off views | additional results | every view built from the route_12 final database and read back, the SS and FF models within 1% or 2 ps of the block on 44 figures each, port budgets held on both with the top at the block's insertion; these are the views of release 1.1 | route_12 | 51e8822 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record run (27 checks passed) and on the release run of release 1.1 (28 passed with the record check); hold at FF (-0.9 ps, one endpoint) and slew (7 pins at SS) open | route_12, release_2 | 51e8822, 2577602 |
+| Hand-off views | additional results | every view built from the route_14 final database and read back, the SS and FF models within 1% or 2 ps of the block on 44 figures each; release 1.1 holds the views of route_12 | route_14 | bcc12c1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on the record run, every check passed | route_14 | bcc12c1, 8dfcee6 |
 
 The block is flat, so the timing of the sign-off run is already flat timing,
 and no script of the project's own times it across a hierarchy.
@@ -122,16 +106,15 @@ installs pytest and calls it.
 | `formal` | SBY proofs of the mutants that the bench cannot catch (outside CI) |
 
 Make `build/` a link to a folder of your own outside the checkout if you
-want the build to survive a new checkout. A whole `make signoff` has not
-been timed in one go. `make signoff SIGNOFF_FLAGS=--record` makes its
-sign-off run the record run. On eight cores, run route_12 took 14 minutes from
-synthesis through placement, 9 minutes for the clock tree, 23 minutes for
-global routing and its repair, 1 h 52 min for detailed routing, 6 minutes
-for finish and GDS, 8 minutes for the views and 42 minutes for the whole
-sign-off run (detailed routing alone took 3 h 53 min for run route_8).
-The global-route stage of the current flow, with its higher repair margins
-and the repairs added after route_12, took 73 minutes in run route_13 and
-89 minutes in its trial (`runs/route_13.rst`).
+want the build to survive a new checkout. `make signoff
+SIGNOFF_FLAGS=--record` makes its sign-off run the record run. On eight
+cores, run route_14 took 5 h 5 min in one `make signoff` from an empty
+build folder: 24 minutes from synthesis through the clock tree, 56 minutes
+for global routing and its repair, 2 h 31 min for detailed routing and
+fill, 6 minutes for finish and GDS, 3 minutes for the views, 57 minutes
+for the whole sign-off run and 9 minutes for the own checks (the last 17
+minutes of the sign-off run and the own checks shared the machine with a
+second sign-off run).
 
 ## Contents
 
@@ -151,40 +134,26 @@ and the repairs added after route_12, took 73 minutes in run route_13 and
 
 ## Open items
 
-`signoff/pending` holds each miss of run route_12 with its cause. In short:
+Nothing is pending at sign-off. These remain:
 
-- Hold: one path from scan_in[1] to a scan input of bank 0 misses by 0.9 ps
-  at FF in both modes (+20.1 ps on the global routes). Its short net from
-  the port's input buffer reads 17.2 fF on the global route and 8.2 fF
-  extracted; paths from the input ports lost up to 23.4 ps from global to
-  detailed routes, paths from registers up to 11.0 ps, against a repair
-  margin of 20 ps (`runs/route_12.rst`). The flow now repairs hold once
-  more with 35 ps of margin on the paths from the input ports alone; it has
-  been judged on the global routes only (`runs/route_13.rst`).
-- Electrical: 7 pins at SS over the 320 ps slew limit (2 at TT and FF),
-  worst 399.6 ps, on four nets of 145 to 205 um driven by small buffers at
-  the west end (bank 0's SRAM read data to lane 0's skid registers, and a
-  lane_in record). The extracted slew is up to 1.69 times the global-route
-  estimate, and the repair there kept 20% of margin; route_9, with none,
-  left 45 pins. The flow now keeps 42%, which leaves no pin over the limit
-  on the global routes; it has not yet been routed to the end.
-- Setup is closed in route_12 (+20.7 ps at SS): the out_ready[0] path of
-  route_9 (-43.4 ps) ran 150 um out and back because 163 of lane 0's output
-  registers and its state registers were placed at the west end; three
-  attempts on the global routes did not bring it back (route_9, route_10,
-  route_11), and the placement fix of route_12 did.
-- Clock spread: the aim of 30 ps is missed in four routed runs (98.5 ps in
-  route_7, 158.6 ps in route_8, 61.9 ps in route_9, 40.3 ps in route_12).
-  The tree builder balances each clock-gate clone's subtree on its own, and
-  the free registers alone spread 27 ps at CTS on the route_8 placement
-  (`runs/cts_2.rst`). It is an aim of the clock-tree design, not one of the
-  specification's limits, and the clocks check of sign-off passes.
+- Clock spread: the aim of 30 ps is missed in five routed runs (98.5 ps in
+  route_7, 158.6 ps in route_8, 61.9 ps in route_9, 40.3 ps in route_12,
+  39.6 ps in route_14). The tree builder balances each clock-gate clone's
+  subtree on its own, and the free registers alone spread 27 ps at CTS on
+  the route_8 placement (`runs/cts_2.rst`). It is an aim of the clock-tree
+  design, not one of the specification's limits, and the clocks check of
+  sign-off passes.
+- Route_14 has no release run yet, so release 1.1 (route_12, not signed
+  off) is still the latest release, and the figures of the integration
+  notes are those of releases 1.0 and 1.1.
 - The ECO stage's detailed route reroutes nets that the repair left alone
   and does not converge (`runs/eco_1.rst`, `runs/eco_2.rst`), so `make`
   skips it.
-- Detailed routing of route_8 took 3 h 53 min against 65 minutes for
-  route_7, 1 h 44 min for route_9 and 1 h 52 min for route_12, which have
-  more cells; the cause is not known (`runs/route_8.rst`).
+- Run time: the global-route stage takes 56 minutes (23 in route_12),
+  most of it in the slew repair at 42% of margin and the two hold repairs,
+  and detailed routing took 2 h 27 min in 17 passes (1 h 52 min in 6 for
+  route_12, 3 h 53 min for route_8); the cause of the longer routes is not
+  known (`runs/route_8.rst`, `runs/route_14.rst`).
 - The output buffer lets out_data change while out_valid is low during a
   main reset (design review R5). A fix changes the netlist, so it waits
   for a change that takes a new layout run anyway.
