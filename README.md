@@ -13,8 +13,8 @@ settings and the counters. It is one flat block on ASAP7 at 800 MHz.
 
 Run route_14 (flow commit bcc12c1, RTL 745129b, `runs/route_14.rst`) is
 signed off: its whole sign-off run, `signoff run signoff/dgr.toml
---record`, ends in SIGNOFF PASS with every check passed and nothing
-pending, and the project's own checks pass on the same database. Setup
+--record`, ends in SIGNOFF PASS (29 checks passed, five not applicable)
+with nothing pending, and the project's own checks pass on the same database. Setup
 has +15.4 ps at SS, hold +10.4 ps at FF, and no pin is over the slew
 limit. The two misses of route_12 are closed by the repair on the global
 routes: slew to 42% of margin, and hold once more with 35 ps of margin on
@@ -36,7 +36,10 @@ the specification's limits. Two RTL changes since the freeze were made with a
 report as their reason (doc/design_review.rst, rows I3 and I4): the clock-gate
 enable of the output registers no longer starts at out_ready (setup at SS in
 run route_7), and the main domain makes no settings copy while the ring is in
-reset (check-xprop on run route_7).
+reset (check-xprop on run route_7). A third change, at commit 745129b,
+touches only the bank assertions, which now wait for a main reset after
+power-up and after the shift mode; the scan netlist is byte for byte the
+same (`runs/verify_5.rst`).
 
 | Figure | Value |
 |---|---|
